@@ -1,0 +1,31 @@
+# csc_slice: the partition's limits from the specification
+
+kind = "block"
+kit = "asap7"
+
+# planned size: a ceiling at twice the estimate of 24,000 cells
+cells = 48000
+
+[limits]
+# 3% static drop shared between the levels: 1% in the slice, 2% at the top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+
+# core clock at speed in functional and memory BIST modes
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
