@@ -1,0 +1,178 @@
+======================================
+Cycle-slip corrector: design review
+======================================
+
+Before design work the plan was reviewed against the requirements by
+reviewers who had no part in it. They worked concrete cases through it, by
+reading and arithmetic with no tool run, and reported only faults they could
+show with a failing case. The plan was then fixed. A second review of the
+fixed plan found four more cases (S1 to S4), which are fixed in the design
+as given in the specification and the interface specification.
+
+Bench runs are named ``test=NAME`` and belong to the top-level testbench.
+The layout and power findings are covered by run records of the layout flow.
+None of these runs, bench or layout, had been made when this table was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The spine bus did not fit. About 2,300 wires cross the row 0/1
+       boundary against about 1,400 tracks in a 40 um spine, and wires over
+       the slices could only reach the spine through the 6 um channels.
+     - high
+     - Spine sized from the bus count at about 34 usable tracks a micron,
+       70 um. M7 over the slices carries power.
+     - run record of the first top-level global route (no overflow,
+       congestion map), not yet run
+   * - R2
+     - 18 um strips could not bring the CPR and FEC pins in. At 12 pins a
+       micron the pins spread over 192 um, and the pins beyond the spine
+       needed more sideways tracks than M4 and M6 had.
+     - high
+     - Pins on alternate M5 and M7 tracks, centred on the spine, and 32 um
+       strips.
+     - run record of the first top-level global route, with the CPR and
+       feedback paths at the slow corner, not yet run
+   * - R3
+     - A slip that the CPR takes out of its estimate came back about 263
+       cycles later as the opposite slip, and was flagged, counted and fed
+       back again on every round trip.
+     - high
+     - The ``in_corr`` marker (``cpr_corr``) on the first cycle carrying the
+       CPR's change. That step is forced and not flagged, counted or fed
+       back. Amended by S2.
+     - ``test=echo``
+   * - R4
+     - The rotation sign was wrong by 180 degrees for a 1-quadrant slip
+       under the usual y = r·e^(−jφ̂), and a testbench from the same text
+       would have agreed with it.
+     - high
+     - The convention is stated once (state q carries j^(−q), the rotator
+       multiplies by j^(+q)), and the model and testbench take it from
+       there.
+     - ``test=slips``
+   * - R5
+     - With penalties 100 and 200 and pilot costs, the path metric spread
+       reached 1,096 and an empty cycle then produced a candidate of 2,119.
+       The 12-bit modulo compare chose the worse path and decoded a false
+       slip.
+     - high
+     - The whole branch metric saturates at 1,023, and an empty step uses
+       1,023 for every k other than 0, which bounds two candidates to 2,046.
+     - ``test=extremes``, with the trellis assertion on the 2,046 bound
+   * - R6
+     - The register handshake raced the resets. A core reset during a
+       write could answer ERROR and still perform the write, a fabric reset
+       could write zeros from cleared holding registers, and a read during a
+       core reset could return OKAY with 0.
+     - high
+     - Holding registers without reset, a core side that ignores the request
+       until it has seen it low, a fabric reset that holds a raised request,
+       and a core-reset flag that ends pending accesses with ERROR. Amended
+       by S1 and S4.
+     - ``test=core_reset``, ``test=fabric_reset``
+   * - R7
+     - One lag slip was counted in every window, data symbols were then
+       used as pilots, and a second lag slip in the same direction was never
+       seen.
+     - medium
+     - The pilot position is a register that a lag slip moves. The slip is
+       flagged and counted once, and symbols are not moved.
+     - ``test=lag``
+   * - R8
+     - Locking onto the first pilot after a reset or BIST was reported as a
+       slip in 3 of 4 cases, and the symbols before it left unrotated.
+     - medium
+     - Acquisition. ``out_valid`` stays low until synced, and the first
+       resolved quadrant is loaded without flag, count or feedback.
+     - ``test=acquire``, ``test=bist``
+   * - R9
+     - The feedback round trip depended on the row (263 to 266 cycles).
+     - medium
+     - Row r gets 6 − 2r balancing stages, so the round trip is 266 for
+       every engine.
+     - ``test=acquire``
+   * - R10
+     - SRAM power was counted twice or not at the assumed figure, because
+       the Liberty views already give about 2.8 mW a macro.
+     - medium
+     - The analysis takes the Liberty figure and adds only what brings a
+       128x64 up to 3 mW. A 256x32 keeps its Liberty figure. Both go into the
+       hand-off.
+     - run record of the first power analysis, not yet run
+   * - R11
+     - One feed point a bump misses the top's 2% IR share at about
+       2.3 W/mm².
+     - medium
+     - Every M9 strap crossing under a bump pad is a feed point.
+     - run record of the first top-level power analysis, not yet run
+   * - R12
+     - BIST returned only the lowest failing macro of a slice, so a fault
+       shared by ten macros logged as one and the count read a tenth of the
+       fails.
+     - low
+     - Each slice returns a 10-bit mask. The count is of failing macro reads,
+       and each log entry keeps the mask.
+     - ``test=bist_fault``
+   * - R13
+     - A slice outline sized from synthesized cells routes at 56 to 60%,
+       because hold buffers on 668 SRAM inputs and scan-to-route growth add
+       8 to 24%.
+     - low
+     - Outline set from the placed and repaired area, 76 × 180 um.
+     - run record of the first slice placement (utilization), not yet run
+   * - S1
+     - Overlapping resets could deadlock the handshake. A write raises the
+       request, ``hresetn`` holds it, and ``rst_n`` comes before the
+       acknowledge. After both end the core waits for the request to go low
+       and the slave keeps it high. At power-up nothing defined the request
+       flop.
+     - high
+     - The synchronized core-reset flag clears the request whatever
+       ``hresetn`` does. The slave treats the core as unavailable until the
+       core reports, through a synchronizer, that it has seen the request
+       low (armed).
+     - ``test=both_resets``
+   * - S2
+     - ``in_corr`` cancelled the wrong step when the CPR had left an earlier
+       slip uncorrected, because the queue of reported slips was out of
+       step with the CPR.
+     - high
+     - No queue. A marked step is forced to the step k* with the smallest
+       phase distance d(k), which is the CPR's own change, and is not
+       flagged, counted or fed back. The empty-queue error bit is removed.
+     - ``test=echo``, with an ignored slip followed by a corrected one and a
+       stray marker
+   * - S3
+     - Whether ``in_sync`` repeats was not defined.
+     - medium
+     - The CPR repeats ``in_sync`` at every pilot sequence start (127 pilots,
+       1,016 valid cycles). The slice uses it only to acquire after reset or
+       BIST, and once synced keeps its own pilot position, with the PRBS
+       restarting from its seed every 127 pilots.
+     - ``test=lag``, ``test=acquire``
+   * - S4
+     - The core-reset flag was asserted asynchronously into running AHB
+       logic.
+     - medium
+     - The flag (asynchronous set, synchronized release) passes through two
+       ordinary ``hclk`` flops before any slave logic uses it, and it is
+       held long enough for that copy to see it.
+     - the sign-off crossing check, not yet run, and ``test=both_resets``,
+       ``test=core_reset``
+
+The first review also recomputed these and found them to hold, by arithmetic
+only: the delay buffer schedule, the 263-cycle latency on every row, the
+traceback read budget (40 of 48 slots), the BIST length, the scan chain
+lengths, the SRAM pin budgets with the typical-view derate and the 50 ps
+reserve, the add-compare-select loop at the slow corner (about 740 ps, an
+estimate), the CPR, feedback, FEC and AHB port budgets with the registers
+beside the pins, and the macro fit and orientation in the slice.
