@@ -1,0 +1,541 @@
+#!/usr/bin/env python3
+"""Writes tests/cases/NAME.{in,out,reg,cnt}.hex from the reference model: python3 tests/gen_cases.py [NAME ...]"""
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+from csc_model import (CscTop, Config, EnginePort, IDLE_PORT, LANES, SLICES, TopInputs,  # noqa: E402
+                       REG_LAG, REG_PENALTY, REG_SEED, join_symbol, rotate, split_symbol)
+
+CASE_DIR = Path(__file__).resolve().parent / "cases"
+
+RESET_LINES = 20
+TRAFFIC_START = RESET_LINES + 300
+DRAIN = 280
+FEC_LATENCY = 263
+FEEDBACK_LATENCY = 266
+SYNC_SPACING = 127 * 8
+DATA_LEVELS = (-96, -32, 32, 96)
+
+IN_DIGITS = 561
+OUT_DIGITS = 532
+
+
+# PRBS7 pilot table, written out apart from the model
+
+def pilot_table(seed):
+    state = seed & 0x7F
+    table = []
+    for _ in range(127):
+        bits = []
+        for _ in range(2):
+            bit = ((state >> 6) ^ (state >> 5)) & 1
+            state = ((state << 1) | bit) & 0x7F
+            bits.append(bit)
+        table.append((1 - 2 * bits[0], 1 - 2 * bits[1]))
+    return table
+
+
+def clip(value):
+    return max(-127, min(127, value))
+
+
+class Engine:
+    """CPR engine: transmitted stream, quadrant ambiguity, slips, lag slips and gaps."""
+
+    def __init__(self, rng, config, offset=(0, 0), first_pilot=0, pilot_amplitude=96,
+                 symbol_noise=4, phase_noise=3, wander=True, fill=1.0, gap_after_pilot=0.0,
+                 junk=False):
+        self.rng = rng
+        self.pilots = (pilot_table(config.seed_x), pilot_table(config.seed_y))
+        self.pilot_amplitude = pilot_amplitude
+        self.symbol_noise = symbol_noise
+        self.phase_noise = phase_noise
+        self.wander = wander
+        self.fill = fill
+        self.gap_after_pilot = gap_after_pilot
+        self.junk = junk
+
+        self.index = 64 * first_pilot
+        self.quadrant = list(offset)
+        self.phase_base = [rng.randrange(1024), rng.randrange(1024)]
+        self.valid_count = 0
+        self.first_sync = ((127 - first_pilot) % 127) * 8
+        self.gap_left = 0
+
+        # scenario, keyed by valid cycle count
+        self.slips = {}
+        self.lags = {}
+        self.strays = {}
+
+        # closed loop
+        self.reactions = []
+        self.default_reaction = None
+        self.pending = []
+        self.reports = []
+
+        self.sent = {}
+
+    def transmit(self, index):
+        if index % 64 == 0:
+            pilot = (index // 64) % 127
+            x = self.pilots[0][pilot]
+            y = self.pilots[1][pilot]
+            amplitude = self.pilot_amplitude
+            return (x[0] * amplitude, x[1] * amplitude, y[0] * amplitude, y[1] * amplitude)
+        return self.random_data()
+
+    def random_data(self):
+        return tuple(self.rng.choice(DATA_LEVELS) for _ in range(4))
+
+    def receive(self, tx):
+        components = []
+        for polarization in (0, 1):
+            i, q = rotate(tx[2 * polarization], tx[2 * polarization + 1], (-self.quadrant[polarization]) % 4)
+            noise = self.symbol_noise
+            components.append(clip(i + self.rng.randint(-noise, noise)))
+            components.append(clip(q + self.rng.randint(-noise, noise)))
+        return join_symbol(*components)
+
+    def junk_port(self):
+        rng = self.rng
+        return EnginePort(0, rng.randrange(2), rng.randrange(4),
+                          tuple(rng.getrandbits(32) for _ in range(LANES)), rng.getrandbits(20))
+
+    def cycle(self, cycle):
+        rng = self.rng
+        gap = False
+        if self.gap_left:
+            self.gap_left -= 1
+            gap = True
+        elif self.fill < 1.0 and rng.random() > self.fill:
+            gap = True
+        if gap:
+            return self.junk_port() if self.junk else IDLE_PORT
+
+        count = self.valid_count
+        self.valid_count += 1
+        corr = self.strays.get(count, 0)
+
+        # corrections that the CPR takes out of its estimate
+        for entry in list(self.pending):
+            ready, polarization, step = entry
+            if ready <= cycle and not (corr >> polarization) & 1:
+                self.quadrant[polarization] = (self.quadrant[polarization] - step) % 4
+                corr |= 1 << polarization
+                self.pending.remove(entry)
+
+        # injected slips
+        for polarization, step in self.slips.get(count, ()):
+            self.quadrant[polarization] = (self.quadrant[polarization] + step) % 4
+
+        # symbols, with one lag slip at most in the cycle
+        lag = self.lags.get(count)
+        words = []
+        sent = []
+        pilot_seen = False
+        for lane in range(LANES):
+            if lag is not None and lag[0] == lane:
+                if lag[1] == "drop":
+                    self.index += 1
+                    tx = self.transmit(self.index)
+                    self.index += 1
+                else:
+                    tx = self.random_data()
+            else:
+                tx = self.transmit(self.index)
+                self.index += 1
+            if (self.index - 1) % 64 == 0:
+                pilot_seen = True
+            sent.append(tx)
+            words.append(self.receive(tx))
+        self.sent[cycle] = sent
+
+        # phase estimate
+        phase = 0
+        for polarization in (0, 1):
+            if self.wander:
+                self.phase_base[polarization] += rng.choice((-1, 0, 0, 1))
+            noise = rng.randint(-self.phase_noise, self.phase_noise)
+            value = (256 * self.quadrant[polarization] + self.phase_base[polarization] + noise) % 1024
+            phase |= value << (10 * polarization)
+
+        sync = int(count >= self.first_sync and (count - self.first_sync) % SYNC_SPACING == 0)
+        if pilot_seen and self.gap_after_pilot and rng.random() < self.gap_after_pilot:
+            self.gap_left = rng.randint(1, 3)
+        return EnginePort(1, sync, corr, tuple(words), phase)
+
+    def observe(self, cycle, feedback):
+        for polarization in (0, 1):
+            if not (feedback.fb_slip >> polarization) & 1:
+                continue
+            step = (feedback.fb_quad >> (2 * polarization)) & 3
+            self.reports.append((cycle, polarization, step))
+            reaction = self.reactions.pop(0) if self.reactions else self.default_reaction
+            if reaction is not None:
+                self.pending.append((cycle + reaction, polarization, step))
+
+
+class Case:
+    def __init__(self, name, seed, length):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.length = length
+        self.config = Config()
+        self.writes = []
+        self.reset_low = set(range(RESET_LINES))
+        self.pauses = set()
+        self.segments = [[] for _ in range(SLICES)]
+        self.notes = []
+
+    def write(self, address, data):
+        self.writes.append((address, data))
+        CscTop(self.config).write(address, data)
+
+    def engine(self, index, start, end, **options):
+        engine = Engine(self.rng, self.config, **options)
+        self.segments[index].append((start, end, engine))
+        return engine
+
+    def line(self, cycle):
+        ports = []
+        for segments in self.segments:
+            port = IDLE_PORT
+            for start, end, engine in segments:
+                if start <= cycle < end:
+                    port = engine.cycle(cycle)
+            ports.append(port)
+        return TopInputs(0 if cycle in self.reset_low else 1, 1 if cycle in self.pauses else 0, ports)
+
+    def observe(self, cycle, results):
+        for index, segments in enumerate(self.segments):
+            for start, end, engine in segments:
+                if start <= cycle < end + FEEDBACK_LATENCY + 1:
+                    engine.observe(cycle, results[index].feedback)
+
+
+# vector formats
+
+def pack_inputs(line):
+    valid = sync = corr = phase = syms = 0
+    for index, port in enumerate(line.engines):
+        valid |= port.valid << index
+        sync |= port.sync << index
+        corr |= port.corr << (2 * index)
+        phase |= port.phase << (20 * index)
+        for lane, word in enumerate(port.syms):
+            syms |= word << (256 * index + 32 * lane)
+    word = ((line.pause << 2243) | (line.rst_n << 2240) | (valid << 2232) | (sync << 2224)
+            | (corr << 2208) | (phase << 2048) | syms)
+    return format(word, f"0{IN_DIGITS}x")
+
+
+def pack_outputs(results):
+    valid = lag = slip = fb_slip = fb_quad = syms = 0
+    unknown = 0
+    for index, result in enumerate(results):
+        fec = result.fec
+        feedback = result.feedback
+        valid |= fec.valid << index
+        lag |= fec.lag << index
+        slip |= fec.slip << (2 * index)
+        fb_slip |= feedback.fb_slip << (2 * index)
+        fb_quad |= feedback.fb_quad << (4 * index)
+        for lane, word in enumerate(fec.syms):
+            syms |= word << (256 * index + 32 * lane)
+        if not fec.known:
+            unknown |= ((1 << 2120) | (1 << 2112)) << index
+            unknown |= 3 << (2096 + 2 * index)
+            unknown |= ((1 << 256) - 1) << (256 * index)
+        if not feedback.known:
+            unknown |= 3 << (2080 + 2 * index)
+            unknown |= 0xF << (2048 + 4 * index)
+    word = ((valid << 2120) | (lag << 2112) | (slip << 2096) | (fb_slip << 2080)
+            | (fb_quad << 2048) | syms)
+    text = format(word, f"0{OUT_DIGITS}x")
+    if unknown:
+        mask = format(unknown, f"0{OUT_DIGITS}x")
+        text = "".join("x" if m != "0" else v for v, m in zip(text, mask))
+    return text
+
+
+# case run and checks
+
+def run(case):
+    top = CscTop()
+    for address, data in case.writes:
+        top.write(address, data)
+
+    in_lines = []
+    out_lines = []
+    history = []
+    for cycle in range(case.length):
+        line = case.line(cycle)
+        results = top.step(line)
+        case.observe(cycle, results)
+        in_lines.append(pack_inputs(line))
+        out_lines.append(pack_outputs(results))
+        history.append(results)
+
+    counters = [list(counts) for counts in top.counters]
+
+    # The bench reads the counters after the last line, so no slip may still be in flight.
+    idle = TopInputs(line.rst_n, 0, [IDLE_PORT] * SLICES)
+    for _ in range(400):
+        tail = top.step(idle)
+        if any(r.fec.slip or r.fec.lag or r.feedback.fb_slip for r in tail):
+            raise RuntimeError(f"{case.name}: a slip is still in flight after the last line")
+    if top.counters != counters:
+        raise RuntimeError(f"{case.name}: counters change after the last line")
+
+    CASE_DIR.mkdir(parents=True, exist_ok=True)
+    base = CASE_DIR / case.name
+    (base.with_suffix(".in.hex")).write_text("\n".join(in_lines) + "\n")
+    (base.with_suffix(".out.hex")).write_text("\n".join(out_lines) + "\n")
+    register_lines = [f"{address:08x} {data:08x}" for address, data in case.writes]
+    register_lines.append("ffffffff ffffffff")
+    (base.with_suffix(".reg.hex")).write_text("\n".join(register_lines) + "\n")
+    counter_lines = [f"{value:08x}" for counts in counters for value in counts]
+    (base.with_suffix(".cnt.hex")).write_text("\n".join(counter_lines) + "\n")
+
+    summarize(case, history, counters)
+
+
+def summarize(case, history, counters):
+    print(f"case {case.name}: {case.length} lines, writes "
+          + (", ".join(f"{a:03x}={d:08x}" for a, d in case.writes) or "none"))
+    valid_lines = [cycle for cycle, results in enumerate(history) if any(r.fec.valid for r in results)]
+    if valid_lines:
+        print(f"  FEC valid: first line {valid_lines[0]}, last line {valid_lines[-1]}, "
+              f"{len(valid_lines)} lines")
+    for index in range(SLICES):
+        lines = [cycle for cycle, results in enumerate(history) if results[index].fec.valid]
+        slips = [(cycle, results[index].fec.slip) for cycle, results in enumerate(history)
+                 if results[index].fec.slip]
+        lags = [cycle for cycle, results in enumerate(history) if results[index].fec.lag]
+        feedback = [(cycle, results[index].feedback.fb_slip, results[index].feedback.fb_quad)
+                    for cycle, results in enumerate(history) if results[index].feedback.fb_slip]
+        errors = symbol_errors(case, history, index)
+        span = f"{lines[0]}..{lines[-1]} ({len(lines)})" if lines else "none"
+        print(f"  engine {index}: valid {span}, slips {slips}, lags {lags}, feedback {feedback}, "
+              f"counters {counters[index]}, symbol errors {errors}")
+    for note in case.notes:
+        print(f"  {note}")
+
+
+def symbol_errors(case, history, index):
+    """Valid output cycles whose symbols are not the transmitted ones within the noise."""
+    errors = []
+    for start, end, engine in case.segments[index]:
+        bound = engine.symbol_noise
+        for cycle, sent in engine.sent.items():
+            out_cycle = cycle + FEC_LATENCY
+            if out_cycle >= len(history):
+                continue
+            fec = history[out_cycle][index].fec
+            if not fec.valid:
+                continue
+            for word, tx in zip(fec.syms, sent):
+                received = split_symbol(word)
+                expected = tuple(clip(value) for value in tx)
+                if any(abs(r - t) > bound for r, t in zip(received, expected)):
+                    errors.append(cycle)
+                    break
+    if len(errors) > 6:
+        return f"{len(errors)} cycles from {errors[0]} to {errors[-1]}"
+    return errors
+
+
+# cases
+
+def schedule_slips(case, engine, plan):
+    for count, polarization, step in plan:
+        engine.slips.setdefault(count, []).append((polarization, step))
+
+
+def random_offset(rng):
+    return (rng.randrange(4), rng.randrange(4))
+
+
+def case_workload():
+    case = Case("workload", 101, 2600)
+    end = 2600
+    for index in range(SLICES):
+        case.engine(index, TRAFFIC_START, end, offset=random_offset(case.rng))
+    return case
+
+
+def case_slips():
+    case = Case("slips", 102, 1600)
+    end = TRAFFIC_START + 1000
+    plans = [
+        [(150, 0, 1), (420, 1, 3), (700, 0, 2)],
+        [(180, 1, 1), (460, 0, 3)],
+        [(200, 0, 3), (480, 1, 2)],
+        [(220, 1, 1), (500, 1, 1), (760, 0, 1)],
+        [(240, 0, 2), (520, 0, 2)],
+        [(260, 1, 3), (540, 0, 1)],
+        [(300, 0, 1), (300, 1, 3), (620, 0, 3)],
+        [(340, 1, 2), (650, 0, 1), (660, 1, 1)],
+    ]
+    for index in range(SLICES):
+        engine = case.engine(index, TRAFFIC_START, end, offset=random_offset(case.rng))
+        schedule_slips(case, engine, plans[index])
+    return case
+
+
+def case_lag():
+    case = Case("lag", 103, 1720)
+    case.write(REG_SEED, 0x2A | (0x4B << 8))
+    case.write(REG_LAG, 128 | (2 << 16) | (1 << 24) | (1 << 25))
+    end = TRAFFIC_START + 1120
+
+    # Windows of 4 pilots end at valid cycles 32k + 24. An event placed just
+    # after a window end is seen by the next full window.
+    for index in range(SLICES):
+        engine = case.engine(index, TRAFFIC_START, end, offset=random_offset(case.rng))
+        first = 32 * 6 + 26 + index % 5
+        second = 32 * 17 + 26 + index % 5
+        lanes = (case.rng.randrange(LANES), case.rng.randrange(LANES))
+        if index % 2 == 0:
+            engine.lags[first] = (lanes[0], "drop")
+            engine.lags[second] = (lanes[1], "insert")
+        else:
+            engine.lags[first] = (lanes[0], "insert")
+            engine.lags[second] = (lanes[1], "drop")
+        if index in (1, 4, 6):
+            schedule_slips(case, engine, [(420, index % 2, 1), (800, 1 - index % 2, 3)])
+    case.notes.append("drops and inserts at valid cycles 218..222 and 570..574, in_sync repeated at valid cycle 1016")
+    return case
+
+
+def case_gaps():
+    case = Case("gaps", 104, 1540)
+    case.write(REG_SEED, 0x3A | (0x11 << 8))
+    end = TRAFFIC_START + 940
+    for index in range(SLICES):
+        engine = case.engine(index, TRAFFIC_START, end, offset=random_offset(case.rng),
+                             fill=0.935, junk=True)
+        schedule_slips(case, engine, [(150 + 37 * index, index % 2, 1 + index % 3),
+                                      (500 + 23 * index, 1 - index % 2, 3)])
+    return case
+
+
+def case_echo():
+    case = Case("echo", 105, 1700)
+    end = TRAFFIC_START + 1100
+    for index in range(SLICES):
+        engine = case.engine(index, TRAFFIC_START, end, offset=random_offset(case.rng))
+        delays = [case.rng.randint(1, 48) for _ in range(4)]
+        if index == 1:
+            # the first report is ignored, the second taken out
+            schedule_slips(case, engine, [(120, 0, 1), (420, 0, 3)])
+            engine.reactions = [None, delays[0]]
+        elif index == 3:
+            schedule_slips(case, engine, [(140, 1, 2)])
+            engine.reactions = [delays[0]]
+            engine.strays[700] = 1
+        else:
+            polarization = index % 2
+            schedule_slips(case, engine, [(100 + 20 * index, polarization, 1 + index % 3),
+                                          (480 + 20 * index, 1 - polarization, 3 - index % 3)])
+            engine.reactions = delays[:2]
+    case.notes.append("engine 1 ignores its first report, engine 3 carries a stray X marker at valid cycle 700")
+    return case
+
+
+def case_extremes():
+    case = Case("extremes", 106, 1480)
+    case.write(REG_PENALTY, 1023 | (1023 << 16))
+    end = TRAFFIC_START + 880
+    for index in range(SLICES):
+        engine = case.engine(index, TRAFFIC_START, end, offset=random_offset(case.rng),
+                             pilot_amplitude=127, gap_after_pilot=0.6, junk=(index % 2 == 1))
+        schedule_slips(case, engine, [(160 + 29 * index, index % 2, 1 + index % 3),
+                                      (480 + 17 * index, 1 - index % 2, 2)])
+    return case
+
+
+def case_acquire():
+    case = Case("acquire", 107, 1600)
+    end = TRAFFIC_START + 1000
+    late = {5: 87, 6: 107}
+    for index in range(SLICES):
+        offset = (index % 4, (3 - index) % 4)
+        engine = case.engine(index, TRAFFIC_START, end, offset=offset, first_pilot=late.get(index, 0))
+        schedule_slips(case, engine, [(620 + 8 * index, index % 2, 1)])
+    case.notes.append("initial offsets (X, Y) = (e % 4, (3 - e) % 4); engines 5 and 6 sync after 320 and 160 valid cycles")
+    return case
+
+
+def reset_case(name, seed, length, reset_at, restart_at, end):
+    case = Case(name, seed, length)
+    case.reset_low |= set(range(reset_at, reset_at + 20))
+    for index in range(SLICES):
+        engine = case.engine(index, TRAFFIC_START, restart_at - 12, offset=random_offset(case.rng))
+        schedule_slips(case, engine, [(200 + 20 * index, index % 2, 1 + index % 3)])
+        engine = case.engine(index, restart_at, end, offset=random_offset(case.rng))
+        schedule_slips(case, engine, [(250 + 20 * index, 1 - index % 2, 3 - index % 3)])
+    case.notes.append(f"rst_n low on lines {reset_at}..{reset_at + 19}, new traffic with in_sync from line {restart_at}")
+    return case
+
+
+def case_core_reset():
+    return reset_case("core_reset", 108, 1760, 900, 980, 1480)
+
+
+def case_both_resets():
+    return reset_case("both_resets", 110, 1700, 860, 920, 1420)
+
+
+def case_fabric_reset():
+    case = Case("fabric_reset", 109, 1300)
+    end = TRAFFIC_START + 700
+    for index in range(SLICES):
+        engine = case.engine(index, TRAFFIC_START, end, offset=random_offset(case.rng))
+        schedule_slips(case, engine, [(200 + 30 * index, index % 2, 1 + index % 3)])
+    return case
+
+
+def case_bist():
+    case = Case("bist", 111, 2100)
+    first_end = TRAFFIC_START + 400
+    pause = first_end + 310
+    second = pause + 310
+    case.pauses.add(pause)
+    for index in range(SLICES):
+        engine = case.engine(index, TRAFFIC_START, first_end, offset=random_offset(case.rng))
+        schedule_slips(case, engine, [(150 + 10 * index, index % 2, 1)])
+        offset = tuple((q + 1 + index % 3) % 4 for q in engine.quadrant)
+        case.engine(index, second, second + 470, offset=offset, symbol_noise=0, phase_noise=0, wander=False)
+    case.notes.append(f"pause line {pause}, second traffic from line {second} on a clean channel")
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "slips": case_slips,
+    "lag": case_lag,
+    "gaps": case_gaps,
+    "echo": case_echo,
+    "extremes": case_extremes,
+    "acquire": case_acquire,
+    "core_reset": case_core_reset,
+    "fabric_reset": case_fabric_reset,
+    "both_resets": case_both_resets,
+    "bist": case_bist,
+}
+
+
+def main(names):
+    for name in names or CASES:
+        if name not in CASES:
+            raise SystemExit(f"unknown case {name}; cases are {', '.join(CASES)}")
+        run(CASES[name]())
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
