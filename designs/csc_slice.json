@@ -1,0 +1,87 @@
+{
+  "top": "csc_slice",
+  "files": [
+    "rtl/csc_clock_gate.sv",
+    "rtl/csc_sram_128x64.sv",
+    "rtl/csc_sram_256x32.sv",
+    "rtl/csc_pilot.sv",
+    "rtl/csc_branch_metric.sv",
+    "rtl/csc_trellis.sv",
+    "rtl/csc_traceback.sv",
+    "rtl/csc_delay_buffer.sv",
+    "rtl/csc_output.sv",
+    "rtl/csc_slice_bist.sv",
+    "rtl/csc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "csc_top_tb",
+    "files": [
+      "rtl/csc_sync.sv",
+      "rtl/csc_reset_sync.sv",
+      "rtl/csc_reset_tree.sv",
+      "rtl/csc_south_port.sv",
+      "rtl/csc_north_port.sv",
+      "rtl/csc_spine_row.sv",
+      "rtl/csc_ahb_slave.sv",
+      "rtl/csc_reg_bank.sv",
+      "rtl/csc_bist_ctrl.sv",
+      "rtl/csc_top.sv",
+      "tb/csc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=slips",
+      "+test=lag",
+      "+test=gaps,extremes",
+      "+test=echo",
+      "+test=acquire",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_resets",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=3:5:17:1",
+      "+test=bist_fault +sram_fault=6:10:0:0"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/csc_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/Makefile",
+    "sdc": [
+      "constraints/csc_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
