@@ -1,0 +1,89 @@
+# Layout of csc_slice and csc_top up to detailed placement
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(ROOT_DIR)/build
+WORK_DIR ?= $(BUILD_DIR)/pnr_work
+export FLOW_DIR ROOT_DIR BUILD_DIR
+
+# The router and synthesis commands come from the tool include, whose paths
+# count from the top of the repository, so every level runs from there.
+ifeq ($(CURDIR),$(ROOT_DIR))
+-include $(ROOT_DIR)/tools/tools.mk
+endif
+PNR ?= openroad
+VIEWER ?= openroad
+PYTHON ?= python3
+export PYTHON
+export NUM_CORES ?= 4
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+include $(FLOW_DIR)/platform.mk
+
+.PHONY: slice-% top-%
+slice-%:
+	$(MAKE) -C $(ROOT_DIR) -f $(FLOW_DIR)/Makefile LEVEL=csc_slice $*
+top-%:
+	$(MAKE) -C $(ROOT_DIR) -f $(FLOW_DIR)/Makefile LEVEL=csc_top $*
+
+ifdef LEVEL
+include $(FLOW_DIR)/$(LEVEL).mk
+
+OUT := $(WORK_DIR)/$(LEVEL)
+export RESULTS_DIR = $(OUT)
+LOGS := $(OUT)/logs
+RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
+
+.PHONY: floorplan pdn scan place picture check layout-check abstract clean FORCE
+floorplan: $(OUT)/1_floorplan.odb
+pdn: $(OUT)/2_pdn.odb
+scan: $(OUT)/3_scan.odb
+place: $(OUT)/5_dpl.odb $(OUT)/5_dpl.png
+picture: $(OUT)/5_dpl.png
+abstract: $(OUT)/$(LEVEL).lef
+
+# Changing to another netlist or SDC starts the level again, even where the new file is older.
+INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(ADDITIONAL_LEFS)
+$(OUT)/inputs.txt: FORCE
+	mkdir -p $(@D)
+	echo "$(INPUTS)" | cmp -s - $@ || echo "$(INPUTS)" > $@
+FORCE:
+
+$(OUT)/1_floorplan.odb: $(OUT)/inputs.txt $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/platform.mk $(FLOW_DIR)/$(LEVEL).mk $(ADDITIONAL_LEFS)
+	$(RUN) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(LOGS)/1_floorplan.log
+
+$(OUT)/2_pdn.odb: $(OUT)/1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(PDN_TCL)
+	$(RUN) $(FLOW_DIR)/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
+
+$(OUT)/3_scan.odb: $(OUT)/2_pdn.odb $(FLOW_DIR)/scan_swap.tcl
+	$(RUN) $(FLOW_DIR)/scan_swap.tcl 2>&1 | tee $(LOGS)/3_scan.log
+
+$(OUT)/4_gpl.odb: $(OUT)/3_scan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl
+	$(RUN) $(FLOW_DIR)/global_place.tcl 2>&1 | tee $(LOGS)/4_gpl.log
+
+$(OUT)/5_dpl.odb: $(OUT)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl
+	$(RUN) $(FLOW_DIR)/detail_place.tcl 2>&1 | tee $(LOGS)/5_dpl.log
+	test -f $(OUT)/5_dpl.def
+
+# The router draws no pictures, so the placed DEF is drawn by the viewer.
+$(OUT)/5_dpl.png: $(OUT)/5_dpl.odb $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	test -f $@
+
+$(OUT)/$(LEVEL).lef: $(OUT)/5_dpl.odb $(FLOW_DIR)/abstract.tcl
+	$(RUN) $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+# constraints, placement and supply connections of the placed level
+layout-check:
+	test -f $(OUT)/5_dpl.odb
+	$(RUN) $(FLOW_DIR)/layout_check.tcl 2>&1 | tee $(LOGS)/layout_check.log
+
+CHECK_DEF ?= $(OUT)/5_dpl.def
+check: $(CHECK_DEF)
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(CHECK_DEF)
+
+clean:
+	rm -rf $(OUT)
+endif

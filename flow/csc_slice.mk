@@ -1,0 +1,50 @@
+# csc_slice: the hardened partition
+
+export DESIGN_NAME = csc_slice
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth_work/csc_slice/synth.v
+export SDC_FILE ?= $(ROOT_DIR)/constraints/csc_slice.sdc
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# floorplan
+# The height follows the column of eight 21.6 um buffer SRAMs, the width the cell area.
+export CORE_UTILIZATION = 54
+export CORE_UTILIZATION_TOLERANCE = 2
+export CORE_HEIGHT = 180
+export PLACE_GROWTH = 10
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4 M6
+export TAP_DISTANCE = 25
+export SRAM_LANE_MASTER = fakeram7_128x64
+export SRAM_LANE_PATTERN = u_ram_lane([0-9]+)
+export SRAM_SURVIVOR_MASTER = fakeram7_256x32
+export SRAM_SURVIVOR_PATTERN = u_ram_surv_(x|y)
+export SRAM_MASTERS_USED = $(SRAM_LANE_MASTER) $(SRAM_SURVIVOR_MASTER)
+export SURVIVOR_GAP = 5.4
+export LANE_PORT_PATTERN = (in|out)_sym\[([0-9]+)\]
+export LANE_BITS = 32
+
+# keep-outs around the SRAMs: a ring without rows for pin access, then a band
+# on the pin side that only repair may fill
+export MACRO_HALO = 1.08 0.54
+export HOLD_BAND = 4.32
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn_slice.tcl
+export PDN_M5_PITCH = 5.4
+export PDN_M6_PITCH = 5.4
+export PDN_M6_OFFSET = 0.513
+export PDN_M6_WIDTH = 0.288
+export PDN_PIN_LAYER = M6
+
+# scan
+export SCAN_CHAIN_PLAN = clk 6
+export SCAN_PORT_FIRST = 0
+export SCAN_CHAIN_MAX = 1000
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# picture, in um a pixel
+export PICTURE_RESOLUTION = 0.15

@@ -1,0 +1,53 @@
+# csc_top: spine, strips and eight slices
+
+export DESIGN_NAME = csc_top
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth_work/csc_top/synth.v
+export SDC_FILE ?= $(ROOT_DIR)/constraints/csc_top.sdc
+
+# The slices enter as hardened blocks. Until the routed slice gives its own view,
+# the abstract of its placed database stands in.
+SLICE_LEF ?= $(WORK_DIR)/csc_slice/csc_slice.lef
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS =
+export SLICE_MASTER = csc_slice
+export SLICE_PATTERN = u_slice([0-9]+)
+export SLICE_SCAN_CHAINS = 6
+
+# floorplan
+export EDGE_MARGIN = 4
+export SPINE_WIDTH = 70
+export STRIP_HEIGHT = 32
+export CHANNEL_WIDTH = 6
+export CHANNEL_MAX = 12
+export SPINE_PIN_SPAN = 130
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export TAP_DISTANCE = 25
+export MACRO_HALO = 1.08 0.54
+export SOUTH_PORT_PATTERN = (clk|rst_n|cpr_.*)
+export NORTH_PORT_PATTERN = fec_.*
+export EAST_BUS_PORT_PATTERN = (hclk|hresetn|ahb_.*)
+export SCAN_PORT_PATTERN = (scan_.*|test_mode)
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+export PDN_M5_PITCH = 5.4
+export PDN_M6_PITCH = 5.4
+export PDN_M6_OFFSET = 0.513
+export PDN_M6_WIDTH = 0.288
+export PDN_PIN_LAYER = M6
+export PDN_M7_PITCH = 5.4
+export PDN_M7_SPINE_PITCH = 21.6
+
+# scan: chains 48 to 62 on clk, 63 on hclk
+export SCAN_CHAIN_PLAN = clk 15 hclk 1
+export SCAN_PORT_FIRST = 48
+export SCAN_CHAIN_MAX = 1000
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# picture, in um a pixel
+export PICTURE_RESOLUTION = 0.25

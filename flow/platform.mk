@@ -1,0 +1,42 @@
+# ASAP7 kit, read in place from the flow installation
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# Every Vt is read, so that any mix from synthesis links. RVT gives taps and fill.
+VT_LIST ?= R L SL
+VT_LIB = $(if $(filter R,$(1)),RVT,$(if $(filter L,$(1)),LVT,SLVT))
+
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export LIB_FILES = $(foreach vt,$(VT_LIST),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(call VT_LIB,$(vt))_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call VT_LIB,$(vt))_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(call VT_LIB,$(vt))_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call VT_LIB,$(vt))_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(call VT_LIB,$(vt))_SS_nldm_220123.lib)
+
+SRAM_MASTERS = fakeram7_128x64 fakeram7_256x32
+SRAM_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+SRAM_LIBS = $(foreach m,$(SRAM_MASTERS),$(LIB_DIR)/$(m).lib)
+
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+
+# rows, sites and tracks
+export ROW_HEIGHT = 0.270
+export SITE_WIDTH = 0.054
+
+# scan flops: each plain flop is swapped for the scan flop of the same drive and Vt
+export SCAN_SWAP = $(foreach vt,$(VT_LIST),$(foreach drive,1 2 3,\
+  DFFHQNx$(drive)_ASAP7_75t_$(vt)=SDFHx$(drive)_ASAP7_75t_$(vt)))
+export SCAN_SI_PIN = SI
+export SCAN_SE_PIN = SE
+export SCAN_OUT_PIN = QN
+export SCAN_CLOCK_PIN = CLK
+export SCAN_EXCLUDE ?=
