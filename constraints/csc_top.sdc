@@ -121,10 +121,11 @@ if {$mode eq "shift"} {
 }
 
 # In func and bist the tester holds the scan inputs and ignores the scan outputs, and the specification gives
-# these ports no budget. Their paths are bounded to one core period with no hold check, as for the resets.
+# these ports no budget. Their paths keep the tester's 4 ns of shift as a bound, with no hold check, because the
+# chains end in the north strip while their pins are on the east edge.
 if {$mode ne "shift"} {
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
-    set_max_delay -ignore_clock_latency $core_period -to [get_ports scan_out*]
+    set_max_delay -ignore_clock_latency 4000 -from [get_ports scan_in*]
+    set_max_delay -ignore_clock_latency 4000 -to [get_ports scan_out*]
     set_false_path -hold -from [get_ports scan_in*]
     set_false_path -hold -to [get_ports scan_out*]
 }

@@ -19,6 +19,46 @@ sdc = ["constraints/csc_slice.sdc"]
 name = "shift"
 sdc = ["constraints/csc_slice.sdc"]
 
+# Port budgets from the top's spine paths (see the constraints' derivation)
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "fb_*"
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "bist_fail_*"
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
@@ -29,6 +69,6 @@ model = ["sim/fakeram7_256x32.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"

@@ -35,6 +35,6 @@ lib = { slow = "build/csc_slice/csc_slice_slow.lib", fast = "build/csc_slice/csc
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"

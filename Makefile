@@ -1,0 +1,71 @@
+# Skalica-CSC: vectors, synthesis, layout and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := test
+
+SYNTH_DIR := build
+include tools/tools.mk
+
+BUILD := $(abspath build)
+SLICE := build/csc_slice
+TOP := build/csc_top
+LAYOUT = $(MAKE) -f flow/Makefile WORK_DIR=$(BUILD)
+SIGNOFF_JOBS ?= 4
+
+.PHONY: test ci model-test vectors synth slice-place slice-abstract top-place bench mutants equiv-ci early \
+	floorplan-check layout-check xcheck-ci clean
+
+# reference model and vectors
+model-test:
+	python3 -m pytest -q model
+
+vectors:
+	python3 tests/gen_cases.py
+
+# synthesis
+synth: $(SLICE)/synth.v $(TOP)/synth.v
+
+# layout, from the synthesized netlists
+slice-place: $(SLICE)/synth.v
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v place
+
+slice-abstract: slice-place
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v abstract
+
+top-place: $(TOP)/synth.v slice-abstract
+	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v place
+
+layout-check: slice-place
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v layout-check
+
+floorplan-check: slice-place
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v check
+
+# sign-off command, a folder of its own for each call
+bench:
+	signoff run signoff/csc_top.toml --only lock,design,bench --out build/signoff/ci_top_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/csc_slice.toml --only lock,design,bench --out build/signoff/ci_slice_bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	signoff run signoff/csc_top.toml --only mutants --out build/signoff/ci_top_mutants -j $(SIGNOFF_JOBS)
+
+early: slice-place $(TOP)/synth.v
+	signoff run signoff/csc_slice.toml --early $(SLICE)/5_dpl.def --out build/signoff/ci_slice_early -j $(SIGNOFF_JOBS)
+	signoff run signoff/csc_top.toml --early $(TOP)/synth.v --out build/signoff/ci_top_early -j $(SIGNOFF_JOBS)
+
+# the placed slice's netlist against the RTL, scan held off
+equiv-ci: slice-place
+	$(MAKE) equiv-slice NETLIST=$(SLICE)/5_dpl.v EQUIV_SCAN=1 EQUIV_NAME=csc_slice_placed
+
+xcheck-ci: $(SLICE)/synth.v
+	$(MAKE) xcheck XCHECK_NETLIST=$(SLICE)/synth.v
+
+# the test command of the README
+test: model-test bench mutants synth slice-place layout-check floorplan-check equiv-ci early xcheck-ci
+	@echo "CI PASS"
+
+ci: test
+
+clean:
+	rm -rf build/csc_slice build/csc_top build/signoff
