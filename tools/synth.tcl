@@ -83,7 +83,12 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize
+# Inner stages for the equivalence search, only where asked for. They leave the netlist as it is.
+if {[info exists env(SYNTH_STAGES)]} {
+    synthesize -stages $env(SYNTH_STAGES)
+} else {
+    synthesize
+}
 
 # Reports
 report_results > $out/synth_results.txt

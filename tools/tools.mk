@@ -34,3 +34,10 @@ EQUIV_RUN = $(EQUIV) --config
 
 build/%.equiv.log: build/%.equiv.yaml
 	$(EQUIV_RUN) $< > $@
+
+# Equivalence of the slice and the four-state reset check
+# The includer's default goal is kept, because these files define the first plain targets.
+default_goal := $(.DEFAULT_GOAL)
+include tools/equiv.mk
+include tools/xcheck.mk
+.DEFAULT_GOAL := $(default_goal)
