@@ -61,7 +61,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=slips",
+      "+test=slips,boundary",
       "+test=lag",
       "+test=gaps,extremes",
       "+test=echo",
@@ -70,7 +70,7 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=bist",
-      "+test=bist_fault +sram_fault=3:5:17:1",
+      "+test=bist_fault +sram_fault=3:5:17:1,1:2:40:1",
       "+test=bist_fault +sram_fault=6:10:0:0"
     ]
   },

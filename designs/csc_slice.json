@@ -50,7 +50,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=slips",
+      "+test=slips,boundary",
       "+test=lag",
       "+test=gaps,extremes",
       "+test=echo",
@@ -59,7 +59,7 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=bist",
-      "+test=bist_fault +sram_fault=3:5:17:1",
+      "+test=bist_fault +sram_fault=3:5:17:1,1:2:40:1",
       "+test=bist_fault +sram_fault=6:10:0:0"
     ]
   },

@@ -158,12 +158,12 @@ module csc_top_tb;
   logic [31:0] shadow_seed;
   logic [31:0] shadow_lag;
 
-  // injected SRAM fault
+  // injected SRAM faults
   bit fault_given = 1'b0;
-  int fault_slice;
-  int fault_macro;
-  int fault_bit;
-  int fault_value;
+  int fault_slice[$];
+  int fault_macro[$];
+  int fault_bit[$];
+  int fault_value[$];
   logic [OUT_BITS-1:0] fault_care;
 
   // workload figures
@@ -712,6 +712,13 @@ module csc_top_tb;
     @(posedge hclk);
   endtask
 
+  // Every configuration register, written or not, must hold its last written or reset value.
+  task automatic configuration_checks(input string what);
+    read_expect(ADDR_PENALTY, shadow_penalty, {"PENALTY ", what});
+    read_expect(ADDR_SEED, shadow_seed, {"SEED ", what});
+    read_expect(ADDR_LAG, shadow_lag, {"LAG ", what});
+  endtask
+
   task automatic reset_shadows();
     shadow_penalty = PENALTY_RESET;
     shadow_seed = SEED_RESET;
@@ -740,6 +747,7 @@ module csc_top_tb;
                      first_valid_line));
     foreach (reg_addr[i])
       read_expect(reg_addr[i][11:0], read_back_value(reg_addr[i][11:0], reg_data[i]), "configuration read-back");
+    configuration_checks("after the configuration writes");
   endtask
 
   // March C- with solid then checkerboard background; returns failing macro reads and the first 16 log words.
@@ -754,32 +762,40 @@ module csc_top_tb;
       return;
     for (int background = 0; background < 2; background++)
       for (int element = 0; element < 5; element++)
-        for (int step = 0; step < 256; step++) begin
-          int address = up[element] ? step : 255 - step;
-          logic [9:0] mask = '0;
-          int lowest = -1;
-          for (int m = 0; m < 10; m++) begin
-            int depth = (m < 8) ? 128 : 256;
-            int width = (m < 8) ? 64 : 32;
-            int expected_bit;
-            if (fault_macro != 10 && fault_macro != m)
-              continue;
-            if (address >= depth || fault_bit >= width)
-              continue;
-            expected_bit = ((background == 1) ? ((fault_bit + address) % 2) : 0) ^ polarity[element];
-            if (expected_bit != fault_value) begin
-              mask[m] = 1'b1;
-              if (lowest < 0)
+        for (int step = 0; step < 256; step++)
+          for (int s = 0; s < ENGINES; s++) begin
+            int address = up[element] ? step : 255 - step;
+            logic [9:0] mask = '0;
+            int lowest_bit[10];
+            int lowest = -1;
+            foreach (lowest_bit[m])
+              lowest_bit[m] = 64;
+            foreach (fault_slice[f])
+              for (int m = 0; m < 10; m++) begin
+                int depth = (m < 8) ? 128 : 256;
+                int width = (m < 8) ? 64 : 32;
+                int expected_bit;
+                if (fault_slice[f] != s || (fault_macro[f] != 10 && fault_macro[f] != m))
+                  continue;
+                if (address >= depth || fault_bit[f] >= width)
+                  continue;
+                expected_bit = ((background == 1) ? ((fault_bit[f] + address) % 2) : 0) ^ polarity[element];
+                if (expected_bit != fault_value[f]) begin
+                  mask[m] = 1'b1;
+                  if (fault_bit[f] < lowest_bit[m])
+                    lowest_bit[m] = fault_bit[f];
+                end
+              end
+            for (int m = 9; m >= 0; m--)
+              if (mask[m])
                 lowest = m;
+            if (mask != '0) begin
+              fail_reads++;
+              fail_count += $countones(mask);
+              if (log_words.size() < 16)
+                log_words.push_back({1'b1, 3'(s), 4'(lowest), 8'(address), 6'(lowest_bit[lowest]), mask});
             end
           end
-          if (mask != '0) begin
-            fail_reads++;
-            fail_count += $countones(mask);
-            if (log_words.size() < 16)
-              log_words.push_back({1'b1, 3'(fault_slice), 4'(lowest), 8'(address), 6'(fault_bit), mask});
-          end
-        end
     if (fail_count > 65535)
       fail_count = 65535;
   endtask
@@ -836,10 +852,15 @@ module csc_top_tb;
 
   // checks at the end of a case
   task automatic read_counters();
+    bit decisions_upset[ENGINES] = '{default: 1'b0};
+
+    // an injected survivor fault upsets that slice's quadrant decisions
+    foreach (fault_slice[f])
+      if (fault_macro[f] >= 8)
+        decisions_upset[fault_slice[f]] = 1'b1;
     for (int s = 0; s < ENGINES; s++)
       for (int k = 0; k < 3; k++) begin
-        // an injected survivor fault upsets that slice's quadrant decisions
-        if (fault_given && s == fault_slice && fault_macro >= 8 && k < 2)
+        if (decisions_upset[s] && k < 2)
           continue;
         read_expect(ADDR_SLIPS + 12'(16 * s + 4 * k), counts_expected[3 * s + k],
                     $sformatf("counter %s of slice %0d", (k == 0) ? "SLIPS_X" : (k == 1) ? "SLIPS_Y" : "LAGS", s));
@@ -879,6 +900,7 @@ module csc_top_tb;
     checks++;
     if (error || data[2] !== 1'b0)
       fail($sformatf("BIST_STATUS %h after writes that must not start a run", data));
+    configuration_checks("after writes to other words");
 
     // every configuration bit, and counter clears
     write_okay(ADDR_PENALTY, 32'hFFFF_FFFF, "PENALTY all ones");
@@ -893,6 +915,7 @@ module csc_top_tb;
         write_okay(address, 32'hFFFF_FFFF, "counter clear");
         read_expect(address, 32'h0, "counter after a clear");
       end
+    configuration_checks("after the register map checks");
   endtask
 
   // core reset in mid-traffic
@@ -1124,28 +1147,43 @@ module csc_top_tb;
     $display("NOTE: case %s ends at core cycle %0d, %0d mismatches so far", name, core_cycle, mismatches);
   endtask
 
-  // Masks the outputs that an injected SRAM fault may change.
+  // Reads +sram_fault=S:M:B:V[,S:M:B:V...] and masks the outputs that the faults may change.
   task automatic set_fault(input string text);
+    string rest = text;
+    int slice;
+    int macro;
+    int bit_index;
+    int value;
+    int comma;
+
     fault_care = '1;
-    if (text.len() == 0)
-      return;
-    if ($sscanf(text, "%d:%d:%d:%d", fault_slice, fault_macro, fault_bit, fault_value) != 4 ||
-        fault_slice < 0 || fault_slice >= ENGINES || fault_macro < 0 || fault_macro > 10 ||
-        fault_bit < 0 || fault_bit > 63 || fault_value < 0 || fault_value > 1) begin
-      fatal($sformatf("cannot read +sram_fault=%s", text));
-      return;
+    while (rest.len() > 0) begin
+      if ($sscanf(rest, "%d:%d:%d:%d", slice, macro, bit_index, value) != 4 || slice < 0 || slice >= ENGINES ||
+          macro < 0 || macro > 10 || bit_index < 0 || bit_index > 63 || value < 0 || value > 1) begin
+        fatal($sformatf("cannot read +sram_fault=%s", text));
+        return;
+      end
+      fault_slice.push_back(slice);
+      fault_macro.push_back(macro);
+      fault_bit.push_back(bit_index);
+      fault_value.push_back(value);
+      fault_given = 1'b1;
+      if (macro < 8)
+        fault_care[SYM_LSB + 256 * slice + 32 * macro +: 32] = '0;
+      else begin
+        fault_care[SYM_LSB + 256 * slice +: 256] = '0;
+        fault_care[QUAD_LSB + 4 * slice +: 4] = '0;
+        fault_care[FB_SLIP_LSB + 2 * slice +: 2] = '0;
+        fault_care[SLIP_LSB + 2 * slice +: 2] = '0;
+      end
+      $display("NOTE: SRAM fault slice %0d macro %0d bit %0d stuck at %0d, so engine %0d is compared only in part",
+               slice, macro, bit_index, value, slice);
+
+      comma = 0;
+      while (comma < rest.len() && rest[comma] != ",")
+        comma++;
+      rest = (comma + 1 < rest.len()) ? rest.substr(comma + 1, rest.len() - 1) : "";
     end
-    fault_given = 1'b1;
-    if (fault_macro < 8)
-      fault_care[SYM_LSB + 256 * fault_slice + 32 * fault_macro +: 32] = '0;
-    else begin
-      fault_care[SYM_LSB + 256 * fault_slice +: 256] = '0;
-      fault_care[QUAD_LSB + 4 * fault_slice +: 4] = '0;
-      fault_care[FB_SLIP_LSB + 2 * fault_slice +: 2] = '0;
-      fault_care[SLIP_LSB + 2 * fault_slice +: 2] = '0;
-    end
-    $display("NOTE: SRAM fault slice %0d macro %0d bit %0d stuck at %0d, so engine %0d is compared only in part",
-             fault_slice, fault_macro, fault_bit, fault_value, fault_slice);
   endtask
 
   initial begin

@@ -70,6 +70,7 @@ class Engine:
         self.slips = {}
         self.lags = {}
         self.strays = {}
+        self.phase_steps = {}
 
         # closed loop
         self.reactions = []
@@ -154,7 +155,9 @@ class Engine:
             words.append(self.receive(tx))
         self.sent[cycle] = sent
 
-        # phase estimate
+        # phase estimate, with steps of the estimate alone (the symbols do not turn)
+        for polarization, lsb in self.phase_steps.get(count, ()):
+            self.phase_base[polarization] += lsb
         phase = 0
         for polarization in (0, 1):
             if self.wander:
@@ -388,27 +391,27 @@ def case_slips():
 
 
 def case_lag():
-    case = Case("lag", 103, 1720)
+    case = Case("lag", 103, 1820)
     case.write(REG_SEED, 0x2A | (0x4B << 8))
-    case.write(REG_LAG, 128 | (2 << 16) | (1 << 24) | (1 << 25))
-    end = TRAFFIC_START + 1120
+    case.write(REG_LAG, 300 | (2 << 16) | (1 << 24) | (1 << 25))
+    end = TRAFFIC_START + 1200
 
-    # Windows of 4 pilots end at valid cycles 32k + 24. An event placed just
-    # after a window end is seen by the next full window.
+    # Windows of 4 pilots end at valid cycles 32k + 24. An event placed just after a window end
+    # is seen by the next full window. One pilot can raise A(+1) - A(0) by 288 at most, below
+    # the threshold of 300, so only a window that adds up all its pilots finds the lag.
+    # Every engine carries one net dropped symbol when in_sync is repeated at valid cycle 1016,
+    # so its pilot then sits in lane 7 of the cycle before the marked one. An insert after that
+    # undoes the drop.
     for index in range(SLICES):
         engine = case.engine(index, TRAFFIC_START, end, offset=random_offset(case.rng))
-        first = 32 * 6 + 26 + index % 5
-        second = 32 * 17 + 26 + index % 5
-        lanes = (case.rng.randrange(LANES), case.rng.randrange(LANES))
-        if index % 2 == 0:
-            engine.lags[first] = (lanes[0], "drop")
-            engine.lags[second] = (lanes[1], "insert")
-        else:
-            engine.lags[first] = (lanes[0], "insert")
-            engine.lags[second] = (lanes[1], "drop")
+        windows = (6, 33) if index % 2 == 0 else (6, 17, 26, 33)
+        kinds = ("drop", "insert") if index % 2 == 0 else ("insert", "drop", "drop", "insert")
+        for window, kind in zip(windows, kinds):
+            engine.lags[32 * window + 26 + index % 5] = (case.rng.randrange(LANES), kind)
         if index in (1, 4, 6):
             schedule_slips(case, engine, [(420, index % 2, 1), (800, 1 - index % 2, 3)])
-    case.notes.append("drops and inserts at valid cycles 218..222 and 570..574, in_sync repeated at valid cycle 1016")
+    case.notes.append("lag events at valid cycles 218..222, 570..574, 858..862 and 1082..1086, "
+                      "in_sync repeated at valid cycle 1016")
     return case
 
 
@@ -484,7 +487,30 @@ def reset_case(name, seed, length, reset_at, restart_at, end):
 
 
 def case_core_reset():
-    return reset_case("core_reset", 108, 1760, 900, 980, 1480)
+    case = Case("core_reset", 108, 1760)
+    reset_at = 900
+    rise = reset_at + 20
+    restart_at = rise + 60
+    end = 1480
+    case.reset_low |= set(range(reset_at, rise))
+
+    # The slices of row r take CPR cycle rise + 5 - r as step 0. Traffic runs across the release.
+    # The west engine's in_sync comes one cycle before that step and must be dropped, which keeps
+    # the engine unsynced until its stream restarts. The east engine's in_sync comes on step 0.
+    for index in range(SLICES):
+        row = index // 2
+        engine = case.engine(index, TRAFFIC_START, rise - 16, offset=random_offset(case.rng))
+        schedule_slips(case, engine, [(200 + 20 * index, index % 2, 1 + index % 3)])
+        sync_line = rise + 4 - row + index % 2
+        if index % 2 == 0:
+            case.engine(index, sync_line - 16, rise + 40, offset=random_offset(case.rng), first_pilot=125)
+            engine = case.engine(index, restart_at, end, offset=random_offset(case.rng))
+        else:
+            engine = case.engine(index, sync_line - 16, end, offset=random_offset(case.rng), first_pilot=125)
+        schedule_slips(case, engine, [(250 + 20 * index, 1 - index % 2, 3 - index % 3)])
+    case.notes.append(f"rst_n low on lines {reset_at}..{rise - 1}, traffic across the release with in_sync on "
+                      f"lines {rise + 1}..{rise + 5}, west engines restart with in_sync on line {restart_at}")
+    return case
 
 
 def case_both_resets():
@@ -515,6 +541,38 @@ def case_bist():
     return case
 
 
+def case_boundary():
+    case = Case("boundary", 112, 1700)
+    case.write(REG_PENALTY, 0)
+    end = TRAFFIC_START + 1080
+
+    # Each excursion moves one phase estimate to a decision boundary of d(k) and back before the
+    # next pilot, so the trellis meets exact ties that only the tie rule settles. The tie rule
+    # depends on the state, so a slip between the two rounds repeats them one state higher.
+    excursions = ((128, -128), (-128, 128), (384, -384), (-384, 384), (256, -128), (-256, 128))
+    for index in range(SLICES):
+        offset = (index % 4, (index // 2 + index) % 4)
+        engine = case.engine(index, TRAFFIC_START, end, offset=offset, phase_noise=0, wander=False)
+        count = 98
+        for round_index in range(2):
+            for polarization in (0, 1):
+                for first, second in excursions:
+                    engine.phase_steps.setdefault(count, []).append((polarization, first))
+                    engine.phase_steps.setdefault(count + 3, []).append((polarization, second))
+                    count += 24 + 8 * (index % 2)
+            if round_index == 0:
+                schedule_slips(case, engine, [(count - 4, 0, 1), (count - 4, 1, 1)])
+
+        # X enters state 2 from state 1 at steps of every residue modulo 4
+        x_state = (offset[0] + 1) % 4
+        if x_state != 1:
+            schedule_slips(case, engine, [(count, 0, (1 - x_state) % 4)])
+        for entry in range(4):
+            schedule_slips(case, engine, [(count + 40 + 49 * entry, 0, 1), (count + 64 + 49 * entry, 0, 3)])
+    case.notes.append("penalties 0, phase excursions of 128 to 384 LSB between pilots on both polarizations")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "slips": case_slips,
@@ -527,6 +585,7 @@ CASES = {
     "fabric_reset": case_fabric_reset,
     "both_resets": case_both_resets,
     "bist": case_bist,
+    "boundary": case_boundary,
 }
 
 
