@@ -75,6 +75,8 @@ module csc_bist_ctrl #(
   logic [5:0]       log_sum;
   logic [15:0][26:0] log_entry;
 
+  logic [4:0]            read_index_q;
+
   logic [26:0]      read_entry;
   logic [3:0]       read_macro;
   logic [31:0]      status;
@@ -272,7 +274,12 @@ module csc_bist_ctrl #(
   end
 
   // read word
-  assign read_entry = log_entry[read_index[3:0]];
+  // The read index comes from the register bank in the south strip, so it is registered here first.
+  always_ff @(posedge clk) begin
+    read_index_q <= read_index;
+  end
+
+  assign read_entry = log_entry[read_index_q[3:0]];
 
   always_comb begin
     read_macro = '0;
@@ -285,9 +292,9 @@ module csc_bist_ctrl #(
   assign status = {fail_count, 3'b000, log_count, 5'b00000, running, fail_count != 16'd0, done};
 
   always_ff @(posedge clk) begin
-    if (!read_index[4])
+    if (!read_index_q[4])
       read_word <= status;
-    else if (5'(read_index[3:0]) < log_count)
+    else if (5'(read_index_q[3:0]) < log_count)
       read_word <= {1'b1, read_entry[26:24], read_macro, read_entry[23:0]};
     else
       read_word <= '0;

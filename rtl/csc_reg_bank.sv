@@ -52,6 +52,7 @@ module csc_reg_bank (
   logic                  request_sync;
   logic                  start;
   logic                  step_select;
+  logic                  step_fetch;
   logic                  step_commit;
   logic                  write_commit;
   logic [9:0]            access_address;
@@ -59,6 +60,7 @@ module csc_reg_bank (
   logic                  counter_address;
   logic                  bist_address;
   logic [31:0]           local_word;
+  logic [31:0]           local_word_q;
   logic [7:0][2:0]       slip_event;
   logic [7:0][2:0][31:0] counts;
 
@@ -76,16 +78,18 @@ module csc_reg_bank (
       armed <= 1'b1;
   end
 
-  assign start = armed && request_sync && !acknowledge && !step_select && !step_commit;
+  assign start = armed && request_sync && !acknowledge && !step_select && !step_fetch && !step_commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_select <= 1'b0;
+      step_fetch <= 1'b0;
       step_commit <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       step_select <= start;
-      step_commit <= step_select;
+      step_fetch <= step_select;
+      step_commit <= step_fetch;
       if (step_commit)
         acknowledge <= 1'b1;
       else if (!request_sync)
@@ -211,9 +215,14 @@ module csc_reg_bank (
       local_word = counts[access_address[4:2]][access_address[1:0]];
   end
 
+  // The local word is registered a cycle ahead, since the counters lie along the spine.
+  always_ff @(posedge clk) begin
+    local_word_q <= local_word;
+  end
+
   always_ff @(posedge clk) begin
     if (step_commit)
-      read_data <= bist_address ? bist_read_word : local_word;
+      read_data <= bist_address ? bist_read_word : local_word_q;
   end
 
 endmodule

@@ -23,12 +23,21 @@ module csc_spine_row #(
   // feedback going south
   input  logic [1:0][5:0]    slice_feedback,
   input  logic [7:0][5:0]    feedback_in,
-  output logic [7:0][5:0]    feedback_out
+  output logic [7:0][5:0]    feedback_out,
+
+  // configuration going north
+  input  logic [54:0]        config_in,
+  output logic [54:0]        config_out
 );
 
   localparam int BALANCE = 6 - 2 * ROW;
 
   assign slice_in = cpr_in[2*ROW+1 : 2*ROW];
+
+  // The configuration is quasi-static, and one stage a row keeps each hop within a row pitch.
+  always_ff @(posedge clk) begin
+    config_out <= config_in;
+  end
 
   for (genvar e = 0; e < 8; e++) begin : g_engine
 
