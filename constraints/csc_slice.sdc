@@ -46,7 +46,10 @@ set_timing_derate -early -cell_delay 0.90 $sram_views
 set_timing_derate -late -cell_delay 1.10 $sram_views
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The slice's timing views are written without the driving cells, since the top's own drivers take their place.
+if {![info exists ::env(SDC_NO_DRIVER)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [concat [all_inputs] [all_outputs]]
 
 # Port budgets count from the mean clock arrival at the slice's registers.

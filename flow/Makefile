@@ -36,7 +36,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place picture check layout-check abstract clean FORCE
+.PHONY: floorplan pdn scan place picture check layout-check abstract views view-session paths clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -45,13 +45,13 @@ picture: $(OUT)/5_dpl.png
 abstract: $(OUT)/$(LEVEL).lef
 
 # Changing to another netlist or SDC starts the level again, even where the new file is older.
-INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(ADDITIONAL_LEFS)
+INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 $(OUT)/inputs.txt: FORCE
 	mkdir -p $(@D)
 	echo "$(INPUTS)" | cmp -s - $@ || echo "$(INPUTS)" > $@
 FORCE:
 
-$(OUT)/1_floorplan.odb: $(OUT)/inputs.txt $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/platform.mk $(FLOW_DIR)/$(LEVEL).mk $(ADDITIONAL_LEFS)
+$(OUT)/1_floorplan.odb: $(OUT)/inputs.txt $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/platform.mk $(FLOW_DIR)/$(LEVEL).mk $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 	$(RUN) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(LOGS)/1_floorplan.log
 
 $(OUT)/2_pdn.odb: $(OUT)/1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(PDN_TCL)
@@ -72,8 +72,28 @@ $(OUT)/5_dpl.png: $(OUT)/5_dpl.odb $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	test -f $@
 
+# Timing views of the placed level, one session a corner, so that each view holds only its own corner's delays.
+VIEW_SOURCE ?= 5_dpl
+export VIEW_SOURCE
+$(OUT)/$(LEVEL)_slow.lib: $(OUT)/$(VIEW_SOURCE).odb $(FLOW_DIR)/timing_view.tcl
+	LIB_CORNER=SS VIEW_CORNER=slow $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) view-session
+$(OUT)/$(LEVEL)_fast.lib: $(OUT)/$(VIEW_SOURCE).odb $(FLOW_DIR)/timing_view.tcl
+	LIB_CORNER=FF VIEW_CORNER=fast $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) view-session
+$(OUT)/$(LEVEL)_typical.lib: $(OUT)/$(VIEW_SOURCE).odb $(FLOW_DIR)/timing_view.tcl
+	LIB_CORNER=TT VIEW_CORNER=typical $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) view-session
+views: $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_fast.lib $(OUT)/$(LEVEL)_typical.lib
+view-session:
+	$(RUN) $(FLOW_DIR)/timing_view.tcl 2>&1 | tee $(LOGS)/view_$(VIEW_CORNER).log
+
 $(OUT)/$(LEVEL).lef: $(OUT)/5_dpl.odb $(FLOW_DIR)/abstract.tcl
 	$(RUN) $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+# worst paths of a stage, for reading
+REPORT_STAGE ?= 5_dpl
+export REPORT_STAGE
+paths:
+	test -f $(OUT)/$(REPORT_STAGE).odb
+	$(RUN) $(FLOW_DIR)/report_paths.tcl 2>&1 | tee $(LOGS)/paths_$(REPORT_STAGE).log
 
 # constraints, placement and supply connections of the placed level
 layout-check:

@@ -8,7 +8,11 @@ export SDC_FILE ?= $(ROOT_DIR)/constraints/csc_top.sdc
 # the abstract of its placed database stands in.
 SLICE_LEF ?= $(WORK_DIR)/csc_slice/csc_slice.lef
 export ADDITIONAL_LEFS = $(SLICE_LEF)
-export ADDITIONAL_LIBS =
+
+# The slice's timing view of the corner in use, written from its placed database
+SLICE_VIEW = $(if $(filter FF,$(LIB_CORNER)),fast,$(if $(filter TT,$(LIB_CORNER)),typical,slow))
+SLICE_LIB ?= $(WORK_DIR)/csc_slice/csc_slice_$(SLICE_VIEW).lib
+export ADDITIONAL_LIBS = $(SLICE_LIB)
 export SLICE_MASTER = csc_slice
 export SLICE_PATTERN = u_slice([0-9]+)
 export SLICE_SCAN_CHAINS = 6
@@ -30,6 +34,14 @@ export SOUTH_PORT_PATTERN = (clk|rst_n|cpr_.*)
 export NORTH_PORT_PATTERN = fec_.*
 export EAST_BUS_PORT_PATTERN = (hclk|hresetn|ahb_.*)
 export SCAN_PORT_PATTERN = (scan_.*|test_mode)
+export EAST_RESERVE = 44
+export STAGE_SIDE_LANE = 12
+export BIST_HALF_HEIGHT = 30
+export BIST_PATTERN = u_bist\.
+export REGISTER_HEIGHT = 60
+export REGISTER_PATTERN = u_regs\.
+export AHB_PATTERN = u_ahb\.
+export ROW_STAGE_PATTERN = g_row\[ROW\]\.u_row\.
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl

@@ -32,7 +32,7 @@ def snap(value, grid):
 
 class Plan:
     def __init__(self):
-        self.lines = ["set block [ord::get_db_block]", "set port_regions {}", ""]
+        self.lines = ["set block [ord::get_db_block]", "set port_regions {}", "set stage_regions {}", ""]
 
     def add(self, line=""):
         self.lines.append(line)
@@ -58,6 +58,10 @@ class Plan:
     def port_region(self, name, box, pattern):
         corners = " ".join(dbu(value) for value in box)
         self.add(f"lappend port_regions {name} [list {corners}] {{{pattern}}}")
+
+    def stage_region(self, name, boxes, pattern):
+        corners = " ".join("[list " + " ".join(dbu(value) for value in box) + "]" for box in boxes)
+        self.add(f"lappend stage_regions {name} [list {corners}] {{{pattern}}}")
 
     def pin(self, name, layer, x, y):
         self.add(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
@@ -259,9 +263,41 @@ def top_plan(inventory, plan):
 
     # Each top port is registered next to its pin, so the registers on the CPR
     # and FEC ports are held in their strips.
-    plan.port_region("south_ports", (0, 0, width, row_base[0]), os.environ["SOUTH_PORT_PATTERN"])
+    # The placer closes a region that holds cells to every other cell, so the east end of the south strip
+    # stays outside it for the AHB slave and the registers.
+    east_reserve = snap(setting("EAST_RESERVE"), site)
+    plan.port_region("south_ports", (0, 0, width - east_reserve, row_base[0]), os.environ["SOUTH_PORT_PATTERN"])
     plan.port_region("north_ports", (0, row_base[rows - 1] + slice_height, width, height),
                      os.environ["NORTH_PORT_PATTERN"])
+    plan.add()
+
+    # Each row's spine stages sit in the spine beside that row, channel included, so that every stage
+    # drives at most one row pitch of wire. A lane on each side of the spine stays free for the BIST
+    # controller, the counters and repair buffers, since no other cell may enter a region.
+    stage_pattern = os.environ["ROW_STAGE_PATTERN"]
+    side = snap(setting("STAGE_SIDE_LANE"), site)
+    middle = snap((row_base[1] + slice_height + row_base[2]) / 2, row)
+    bist_half = snap(setting("BIST_HALF_HEIGHT"), row)
+    register_height = snap(setting("REGISTER_HEIGHT"), row)
+    for row_index in range(rows):
+        y1 = row_base[row_index] - (channel if row_index else 0)
+        y2 = row_base[row_index] + slice_height
+        if row_index == 0:
+            y1 = row_base[0] + register_height
+        if row_index == 1:
+            y2 = middle - bist_half
+        if row_index == 2:
+            y1 = middle + bist_half
+        plan.stage_region(f"row{row_index}_stages", [(spine_west + side, y1, spine_east - side, y2)],
+                          stage_pattern.replace("ROW", str(row_index)))
+
+    # The BIST controller sits at mid-spine, halfway to every slice. The register bank and its counters
+    # take the south end of the spine, and the AHB slave the east end of the south strip, next to its pins.
+    plan.stage_region("bist_controller", [(spine_west, middle - bist_half, spine_east, middle + bist_half)],
+                      os.environ["BIST_PATTERN"])
+    plan.stage_region("registers", [(spine_west, row_base[0], spine_east, row_base[0] + register_height)],
+                      os.environ["REGISTER_PATTERN"])
+    plan.stage_region("fabric_slave", [(width - east_reserve, 0, width, row_base[0])], os.environ["AHB_PATTERN"])
     plan.add()
 
     # ports

@@ -116,6 +116,23 @@ foreach {name box pattern} $port_regions {
   puts "floorplan: $members port registers held in $name ([$region getRegionType])"
 }
 
+foreach {name boxes pattern} $stage_regions {
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] eq "NULL" && [regexp "^($pattern)" [string map {\\ ""} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "floorplan: $members spine stage registers held in $name"
+}
+
 # taps
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \

@@ -9,12 +9,14 @@ VT_LIB = $(if $(filter R,$(1)),RVT,$(if $(filter L,$(1)),LVT,SLVT))
 
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# The slow corner (SS) unless a stage asks for another, as the timing views do.
+LIB_CORNER ?= SS
 export LIB_FILES = $(foreach vt,$(VT_LIST),\
-  $(LIB_DIR)/asap7sc7p5t_AO_$(call VT_LIB,$(vt))_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call VT_LIB,$(vt))_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(call VT_LIB,$(vt))_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call VT_LIB,$(vt))_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(call VT_LIB,$(vt))_SS_nldm_220123.lib)
+  $(LIB_DIR)/asap7sc7p5t_AO_$(call VT_LIB,$(vt))_$(LIB_CORNER)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call VT_LIB,$(vt))_$(LIB_CORNER)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(call VT_LIB,$(vt))_$(LIB_CORNER)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call VT_LIB,$(vt))_$(LIB_CORNER)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(call VT_LIB,$(vt))_$(LIB_CORNER)_nldm_220123.lib)
 
 SRAM_MASTERS = fakeram7_128x64 fakeram7_256x32
 SRAM_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
