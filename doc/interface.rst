@@ -518,9 +518,11 @@ old and half new.
    * - register access figure
      - value
    * - wait states of a register access with both domains idle
-     - set by the RTL, to be entered
+     - 5 to 7, by clock phase (unit bench of the slave, before the register bank's fetch step added one core cycle)
    * - hclk cycles from ``rst_n`` falling until a waiting access is ended with ERROR
-     - set by the RTL, to be entered (two flops of the flag copy)
+     - the flag reaches the slave at the second hclk edge after ``rst_n`` falls (same unit bench)
+   * - hclk cycles after ``rst_n`` rises until an access completes normally
+     - 4 at the bench's clock phase; the bench checks ERROR in the first cycle and OKAY from 24 cycles on
 
 
 Reset behaviour

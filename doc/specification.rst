@@ -317,9 +317,12 @@ feedback of row r goes south through r stages plus 6 − 2r balancing stages,
 so every engine sees the same round trip. Spine data registers, capture and
 output registers have no reset and shift every cycle.
 
-The configuration registers drive the slices' ``cfg_`` ports directly, with
-no spine stage. The values are quasi-static and each slice registers them
-once before use. These wires are timed as ordinary single-cycle paths.
+The configuration passes north through one register a row, so row r's
+slices see a written value r+1 cycles after the configuration register
+takes it, and each slice registers it once more before use. Placement
+showed the direct wires to row 3 some 190 ps short of a cycle. The values
+are quasi-static, and configuration is written while no valid traffic
+flows.
 
 Reset distribution
 ------------------
@@ -329,9 +332,11 @@ synchronizer. All other flops use synchronous reset, because the kit's scan
 flops have no asynchronous reset. A flop with reset takes its reset value at
 edge c+1 when its reset input is low in cycle c. The top's own core logic
 (configuration, counters, BIST controller, core side of the register
-handshake) is reset one register stage after the synchronizer. Every slice
-gets ``rst_n`` through exactly four register stages after the synchronizer,
-so all slices leave reset in the same cycle. ``rst_n`` must stay low for at
+handshake) is reset one register stage after the synchronizer. The register
+bank and the BIST controller each have their own copy of that stage, because
+they lie 400 um apart. Every slice gets ``rst_n`` through exactly four
+register stages after the synchronizer, the last of them in its own spine
+row, so all slices leave reset in the same cycle. ``rst_n`` must stay low for at
 least 16 cycles of ``clk``. The cycle-level timing is given in the interface
 specification, section *Resets*.
 
@@ -342,10 +347,11 @@ Slip counters
 -------------
 
 Each slice has three 32-bit saturating counters (X slips, Y slips, lag
-slips), read and cleared over AHB-Lite. The counters take ``out_slip`` and
-``out_lag`` after one register stage in the spine, so a slice output in
-cycle c is counted in cycle c+1, in every cycle in which the top's core logic
-is out of reset.
+slips), read and cleared over AHB-Lite. The counters sit at the spine's
+south end and take ``out_slip`` and ``out_lag`` after two register stages,
+one in the slice's spine row and one at the counters. A slice output in
+cycle c is therefore counted in cycle c+2, in every cycle in which the
+top's core logic is out of reset.
 
 Register access
 ---------------
@@ -413,11 +419,11 @@ are kept.
    * - BIST figure
      - value
    * - slice report latency, from the ``bist_read`` port cycle
-     - set by the RTL, to be entered
-   * - run length, start write taking effect to ``done``
-     - set by the RTL, to be entered from ``test=bist``
-   * - result registers when a new run starts (cleared or kept)
-     - set by the RTL, to be entered
+     - 4 cycles
+   * - run length, end of the start write to the first status read showing ``done`` (bench run ``test=bist``)
+     - 5,153 core cycles, against 6,000
+   * - result registers when a new run starts
+     - cleared
 
 
 Clocks and modes
@@ -684,8 +690,8 @@ by a spine register, so the slice output budget is what remains after the
 wire from the pin to that register and its setup. The 30 ps setup
 uncertainty and the clock arrival difference between the spine register and
 the slice's port register are taken from the slice's share. The
-configuration ports are driven straight from the top's configuration
-registers, and ``rst_n`` from the last of its four reset stages.
+configuration ports are driven by the configuration stage of the slice's
+row, and ``rst_n`` by the last of its four reset stages, also in the row.
 
 .. list-table::
    :header-rows: 1
@@ -695,23 +701,31 @@ registers, and ``rst_n`` from the last of its four reset stages.
      - driven or captured by
      - external delay at the slice pin
      - left inside the slice
-   * - ``in_*``, ``bist_`` command
-     - spine stage register
-     - to be entered
-     - to be entered
+   * - ``in_*``
+     - spine stage register of the row
+     - 400 ps
+     - 570 ps
    * - ``rst_n``
-     - last reset stage
-     - to be entered
-     - to be entered
+     - last reset stage, in the row
+     - 700 ps
+     - 270 ps
    * - ``cfg_*``
-     - configuration registers
-     - to be entered
-     - to be entered
-   * - ``out_*``, ``fb_*``, ``bist_`` report
-     - spine stage register
-     - to be entered
-     - to be entered
+     - configuration stage of the row
+     - 700 ps
+     - 270 ps
+   * - ``bist_`` command
+     - BIST broadcast stage
+     - 700 ps
+     - 270 ps
+   * - ``out_*``, ``fb_*``
+     - spine stage register of the row
+     - 400 ps
+     - 570 ps
+   * - ``bist_`` report
+     - BIST collection stage
+     - 700 ps
+     - 270 ps
    * - ``scan_*`` (shift)
      - top scan routing
-     - to be entered
-     - to be entered
+     - 4,200 ps of 10,000
+     - 5,770 ps

@@ -488,7 +488,7 @@ class CscTop:
             results.append(EngineResult(fec, feedback))
         self.input_history.append(line.engines)
 
-        # slip counters, fed from the slice outputs registered once
+        # slip counters, fed from the slice outputs registered twice, at the row and at the counters
         if not top_rst_n:
             for counts in self.counters:
                 counts[:] = [0, 0, 0]
@@ -497,7 +497,7 @@ class CscTop:
         else:
             self.released = True
             for index in range(SLICES):
-                event = self.output_history[index][-2]
+                event = self.output_history[index][-3]
                 if not event.known:
                     raise ValueError(f"cycle {self.cycle}: counter input of slice {index} is unknown")
                 counts = self.counters[index]

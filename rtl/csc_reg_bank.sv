@@ -61,6 +61,9 @@ module csc_reg_bank (
   logic                  bist_address;
   logic [31:0]           local_word;
   logic [31:0]           local_word_q;
+  logic [4:0]            bist_index;
+  logic                  counter_address_q;
+  logic [7:0][31:0]      slice_word_q;
   logic [7:0][2:0]       slip_event;
   logic [7:0][2:0][31:0] counts;
 
@@ -109,7 +112,13 @@ module csc_reg_bank (
   // address decode
   assign counter_address = access_address[9:5] == 5'b00010 && access_address[1:0] != 2'd3;
   assign bist_address = access_address == ADDRESS_BIST_STATUS || access_address[9:4] == 6'b000001;
-  assign bist_read_index = access_address[4:0];
+  // The BIST controller is at mid-spine, so its read index has a register of its own, loaded with the address.
+  always_ff @(posedge clk) begin
+    if (start)
+      bist_index <= hold_address[4:0];
+  end
+
+  assign bist_read_index = bist_index;
 
   // configuration
   always_ff @(posedge clk) begin
@@ -211,8 +220,16 @@ module csc_reg_bank (
       default: begin
       end
     endcase
-    if (counter_address)
-      local_word = counts[access_address[4:2]][access_address[1:0]];
+    if (counter_address_q)
+      local_word = slice_word_q[access_address[4:2]];
+  end
+
+  // The 24 counters are read in two steps: each slice's word first, then the slice.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      slice_word_q[s] <= counts[s][access_address[1:0]];
+    end
+    counter_address_q <= counter_address;
   end
 
   // The local word is registered a cycle ahead, since the counters lie along the spine.

@@ -27,7 +27,15 @@ module csc_spine_row #(
 
   // configuration going north
   input  logic [54:0]        config_in,
-  output logic [54:0]        config_out
+  output logic [54:0]        config_out,
+
+  // last core reset stage of the row's slices
+  input  logic               reset_in,
+  output logic               slice_rst_n,
+
+  // slip and lag events of the row's slices, for the counters
+  output logic [1:0][1:0]    event_slip,
+  output logic [1:0]         event_lag
 );
 
   localparam int BALANCE = 6 - 2 * ROW;
@@ -37,6 +45,15 @@ module csc_spine_row #(
   // The configuration is quasi-static, and one stage a row keeps each hop within a row pitch.
   always_ff @(posedge clk) begin
     config_out <= config_in;
+    slice_rst_n <= reset_in;
+  end
+
+  // The counters sit at the spine's south end, so each row registers its slices' events first.
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      event_slip[side] <= slice_out[side][257:256];
+      event_lag[side] <= slice_out[side][258];
+    end
   end
 
   for (genvar e = 0; e < 8; e++) begin : g_engine

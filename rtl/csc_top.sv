@@ -39,8 +39,12 @@ module csc_top (
   input  logic            test_mode
 );
 
-  logic                  top_rst_n;
-  logic                  slice_rst_n;
+  logic                  register_rst_n;
+  logic                  bist_rst_n;
+  logic                  row_rst_n;
+  logic [3:0]            slice_rst_n;
+  logic [7:0][1:0]       event_slip;
+  logic [7:0]            event_lag;
 
   // spine buses, one bundle an engine
   logic [4:0][7:0][279:0] cpr_chain;
@@ -102,8 +106,9 @@ module csc_top (
   csc_reset_tree u_reset (
     .clk         (clk),
     .rst_n       (rst_n),
-    .top_rst_n   (top_rst_n),
-    .slice_rst_n (slice_rst_n)
+    .register_rst_n (register_rst_n),
+    .bist_rst_n     (bist_rst_n),
+    .row_rst_n      (row_rst_n)
   );
 
   // port registers
@@ -150,7 +155,11 @@ module csc_top (
       .feedback_in    (feedback_chain[r+1]),
       .feedback_out   (feedback_chain[r]),
       .config_in      (config_chain[r]),
-      .config_out     (config_chain[r+1])
+      .config_out     (config_chain[r+1]),
+      .reset_in       (row_rst_n),
+      .slice_rst_n    (slice_rst_n[r]),
+      .event_slip     (event_slip[2*r+1 : 2*r]),
+      .event_lag      (event_lag[2*r+1 : 2*r])
     );
   end
 
@@ -190,7 +199,7 @@ module csc_top (
 
   csc_reg_bank u_regs (
     .clk               (clk),
-    .rst_n             (top_rst_n),
+    .rst_n             (register_rst_n),
     .test_mode         (test_mode),
     .request           (request),
     .hold_address      (hold_address),
@@ -207,8 +216,8 @@ module csc_top (
     .cfg_lag_threshold (cfg_lag_threshold),
     .cfg_lag_enable    (cfg_lag_enable),
     .cfg_pilot_enable  (cfg_pilot_enable),
-    .slice_slip        (out_slip),
-    .slice_lag         (out_lag),
+    .slice_slip        (event_slip),
+    .slice_lag         (event_lag),
     .bist_start        (bist_start),
     .bist_read_index   (bist_read_index),
     .bist_read_word    (bist_read_word)
@@ -217,7 +226,7 @@ module csc_top (
   // memory BIST
   csc_bist_ctrl u_bist (
     .clk              (clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (bist_rst_n),
     .test_mode        (test_mode),
     .start            (bist_start),
     .read_index       (bist_read_index),
@@ -241,7 +250,7 @@ module csc_top (
 
   csc_slice u_slice0 (
     .clk               (clk),
-    .rst_n             (slice_rst_n),
+    .rst_n             (slice_rst_n[0]),
     .in_valid          (in_valid[0]),
     .in_sync           (in_sync[0]),
     .in_corr           (in_corr[0]),
@@ -279,7 +288,7 @@ module csc_top (
 
   csc_slice u_slice1 (
     .clk               (clk),
-    .rst_n             (slice_rst_n),
+    .rst_n             (slice_rst_n[0]),
     .in_valid          (in_valid[1]),
     .in_sync           (in_sync[1]),
     .in_corr           (in_corr[1]),
@@ -317,7 +326,7 @@ module csc_top (
 
   csc_slice u_slice2 (
     .clk               (clk),
-    .rst_n             (slice_rst_n),
+    .rst_n             (slice_rst_n[1]),
     .in_valid          (in_valid[2]),
     .in_sync           (in_sync[2]),
     .in_corr           (in_corr[2]),
@@ -355,7 +364,7 @@ module csc_top (
 
   csc_slice u_slice3 (
     .clk               (clk),
-    .rst_n             (slice_rst_n),
+    .rst_n             (slice_rst_n[1]),
     .in_valid          (in_valid[3]),
     .in_sync           (in_sync[3]),
     .in_corr           (in_corr[3]),
@@ -393,7 +402,7 @@ module csc_top (
 
   csc_slice u_slice4 (
     .clk               (clk),
-    .rst_n             (slice_rst_n),
+    .rst_n             (slice_rst_n[2]),
     .in_valid          (in_valid[4]),
     .in_sync           (in_sync[4]),
     .in_corr           (in_corr[4]),
@@ -431,7 +440,7 @@ module csc_top (
 
   csc_slice u_slice5 (
     .clk               (clk),
-    .rst_n             (slice_rst_n),
+    .rst_n             (slice_rst_n[2]),
     .in_valid          (in_valid[5]),
     .in_sync           (in_sync[5]),
     .in_corr           (in_corr[5]),
@@ -469,7 +478,7 @@ module csc_top (
 
   csc_slice u_slice6 (
     .clk               (clk),
-    .rst_n             (slice_rst_n),
+    .rst_n             (slice_rst_n[3]),
     .in_valid          (in_valid[6]),
     .in_sync           (in_sync[6]),
     .in_corr           (in_corr[6]),
@@ -507,7 +516,7 @@ module csc_top (
 
   csc_slice u_slice7 (
     .clk               (clk),
-    .rst_n             (slice_rst_n),
+    .rst_n             (slice_rst_n[3]),
     .in_valid          (in_valid[7]),
     .in_sync           (in_sync[7]),
     .in_corr           (in_corr[7]),
