@@ -147,6 +147,14 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [ge
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
+# The address, write-data and read-data words are loaded in the same cycle as the request or acknowledge that
+# qualifies them, and that signal passes a two-flop synchronizer and one more register before the word is taken.
+# The words therefore have two core periods to settle, and are bounded to that.
+set hold_words [get_cells -quiet {u_ahb.hold_address* u_ahb.hold_write* u_ahb.hold_wdata* u_regs.read_data*}]
+if {[llength $hold_words]} {
+    set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from $hold_words
+}
+
 # SRAM setup reserve, where the slices' netlists are timed with the top
 # Every functional path into or out of a macro keeps 50 ps of setup slack in reserve for the final SRAM timing, as
 # in the slice's own constraints.

@@ -36,7 +36,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place picture check layout-check abstract views view-session paths clean FORCE
+.PHONY: floorplan pdn scan place picture check layout-check abstract views view-session paths doc-picture clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -69,7 +69,7 @@ $(OUT)/5_dpl.odb: $(OUT)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl
 
 # The router draws no pictures, so the placed DEF is drawn by the viewer.
 $(OUT)/5_dpl.png: $(OUT)/5_dpl.odb $(FLOW_DIR)/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	test -f $@
 
 # Timing views of the placed level, one session a corner, so that each view holds only its own corner's delays.
@@ -88,9 +88,18 @@ view-session:
 $(OUT)/$(LEVEL).lef: $(OUT)/5_dpl.odb $(FLOW_DIR)/abstract.tcl
 	$(RUN) $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
 
+# a small picture of the placed level for the documents
+DOC_PICTURE ?= $(ROOT_DIR)/doc/img/$(LEVEL)_placed.png
+DOC_PICTURE_RESOLUTION ?= 0.5
+doc-picture: $(OUT)/5_dpl.odb
+	mkdir -p $(dir $(DOC_PICTURE))
+	PICTURE_FILE=$(DOC_PICTURE) PICTURE_RESOLUTION=$(DOC_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+		$(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
+
 # worst paths of a stage, for reading
 REPORT_STAGE ?= 5_dpl
-export REPORT_STAGE
+REPORT_PATHS ?= 40
+export REPORT_STAGE REPORT_PATHS
 paths:
 	test -f $(OUT)/$(REPORT_STAGE).odb
 	$(RUN) $(FLOW_DIR)/report_paths.tcl 2>&1 | tee $(LOGS)/paths_$(REPORT_STAGE).log

@@ -35,12 +35,8 @@ export NORTH_PORT_PATTERN = fec_.*
 export EAST_BUS_PORT_PATTERN = (hclk|hresetn|ahb_.*)
 export SCAN_PORT_PATTERN = (scan_.*|test_mode)
 export EAST_RESERVE = 44
-export STAGE_SIDE_LANE = 12
-export BIST_HALF_HEIGHT = 30
-export BIST_PATTERN = u_bist\.
-export REGISTER_HEIGHT = 60
-export REGISTER_PATTERN = u_regs\.
-export AHB_PATTERN = u_ahb\.
+export STAGE_SIDE_LANE = 20
+export STAGE_REGION_ROWS = 0 1 2
 export ROW_STAGE_PATTERN = g_row\[ROW\]\.u_row\.
 
 # power grid

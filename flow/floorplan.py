@@ -272,32 +272,26 @@ def top_plan(inventory, plan):
     plan.add()
 
     # Each row's spine stages sit in the spine beside that row, channel included, so that every stage
-    # drives at most one row pitch of wire. A lane on each side of the spine stays free for the BIST
-    # controller, the counters and repair buffers, since no other cell may enter a region.
+    # drives at most one row pitch of wire. The stages connect register to register, so nothing else needs
+    # to enter. A lane on each side of the spine stays free for the BIST controller, the register bank and
+    # repair buffers, since no other cell may enter a region.
     stage_pattern = os.environ["ROW_STAGE_PATTERN"]
     side = snap(setting("STAGE_SIDE_LANE"), site)
-    middle = snap((row_base[1] + slice_height + row_base[2]) / 2, row)
-    bist_half = snap(setting("BIST_HALF_HEIGHT"), row)
-    register_height = snap(setting("REGISTER_HEIGHT"), row)
-    for row_index in range(rows):
+    # Row 3 passes its results straight to the north strip and keeps only a few flops, so it gets no
+    # region of its own. Row 2's region reaches up to the north strip, so that its result stages can sit
+    # as close to the FEC registers as to their slices.
+    region_rows = [int(value) for value in os.environ["STAGE_REGION_ROWS"].split()]
+    for row_index in region_rows:
         y1 = row_base[row_index] - (channel if row_index else 0)
         y2 = row_base[row_index] + slice_height
-        if row_index == 0:
-            y1 = row_base[0] + register_height
-        if row_index == 1:
-            y2 = middle - bist_half
-        if row_index == 2:
-            y1 = middle + bist_half
+        if row_index == region_rows[-1]:
+            y2 = row_base[rows - 1] + slice_height
         plan.stage_region(f"row{row_index}_stages", [(spine_west + side, y1, spine_east - side, y2)],
                           stage_pattern.replace("ROW", str(row_index)))
 
-    # The BIST controller sits at mid-spine, halfway to every slice. The register bank and its counters
-    # take the south end of the spine, and the AHB slave the east end of the south strip, next to its pins.
-    plan.stage_region("bist_controller", [(spine_west, middle - bist_half, spine_east, middle + bist_half)],
-                      os.environ["BIST_PATTERN"])
-    plan.stage_region("registers", [(spine_west, row_base[0], spine_east, row_base[0] + register_height)],
-                      os.environ["REGISTER_PATTERN"])
-    plan.stage_region("fabric_slave", [(width - east_reserve, 0, width, row_base[0])], os.environ["AHB_PATTERN"])
+    # The BIST controller, the register bank and the AHB slave get no region. The placer closes a region to
+    # every cell outside its group, and their logic gates, which synthesis names apart from their modules,
+    # would then have to sit outside around their own flops.
     plan.add()
 
     # ports

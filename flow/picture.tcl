@@ -17,6 +17,6 @@ proc save_picture {} {
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(RESULTS_DIR)/5_dpl.png
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
 }
 gui::show save_picture false
