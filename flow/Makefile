@@ -1,9 +1,9 @@
-# Layout of csc_slice and csc_top up to detailed placement
+# Layout of csc_slice and csc_top
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT_DIR := $(abspath $(FLOW_DIR)/..)
 BUILD_DIR ?= $(ROOT_DIR)/build
-WORK_DIR ?= $(BUILD_DIR)/pnr_work
+WORK_DIR ?= $(BUILD_DIR)
 export FLOW_DIR ROOT_DIR BUILD_DIR
 
 # The router and synthesis commands come from the tool include, whose paths
@@ -36,13 +36,16 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place picture check layout-check abstract views view-session paths doc-picture clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture check layout-check abstract views view-session paths doc-picture clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
 place: $(OUT)/5_dpl.odb $(OUT)/5_dpl.png
 picture: $(OUT)/5_dpl.png
 abstract: $(OUT)/$(LEVEL).lef
+cts: $(OUT)/6_cts.odb
+grt: $(OUT)/7_grt.odb
+route: $(OUT)/8_drt.odb
 
 # Changing to another netlist or SDC starts the level again, even where the new file is older.
 INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
@@ -66,6 +69,10 @@ $(OUT)/4_gpl.odb: $(OUT)/3_scan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/sca
 $(OUT)/5_dpl.odb: $(OUT)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl
 	$(RUN) $(FLOW_DIR)/detail_place.tcl 2>&1 | tee $(LOGS)/5_dpl.log
 	test -f $(OUT)/5_dpl.def
+
+# Stages after placement time every mode at SS and FF.
+$(OUT)/6_cts.odb: $(OUT)/5_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scenes.tcl
+	$(RUN) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
 # The router draws no pictures, so the placed DEF is drawn by the viewer.
 $(OUT)/5_dpl.png: $(OUT)/5_dpl.odb $(FLOW_DIR)/picture.tcl

@@ -1,7 +1,7 @@
 # csc_slice: the hardened partition
 
 export DESIGN_NAME = csc_slice
-export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth_work/csc_slice/synth.v
+export SYNTH_NETLIST_FILES ?= $(WORK_DIR)/csc_slice/synth.v
 export SDC_FILE ?= $(ROOT_DIR)/constraints/csc_slice.sdc
 export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
@@ -48,3 +48,7 @@ export PLACE_DENSITY = 0.62
 
 # picture, in um a pixel
 export PICTURE_RESOLUTION = 0.15
+
+# clock tree and repair
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10

@@ -1,7 +1,7 @@
 # csc_top: spine, strips and eight slices
 
 export DESIGN_NAME = csc_top
-export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth_work/csc_top/synth.v
+export SYNTH_NETLIST_FILES ?= $(WORK_DIR)/csc_top/synth.v
 export SDC_FILE ?= $(ROOT_DIR)/constraints/csc_top.sdc
 
 # The slices enter as hardened blocks. Until the routed slice gives its own view,
