@@ -35,9 +35,10 @@ EQUIV_RUN = $(EQUIV) --config
 build/%.equiv.log: build/%.equiv.yaml
 	$(EQUIV_RUN) $< > $@
 
-# Equivalence of the slice and the four-state reset check
+# Equivalence of the slice, the four-state reset check and the gate-level scan and BIST runs
 # The includer's default goal is kept, because these files define the first plain targets.
 default_goal := $(.DEFAULT_GOAL)
 include tools/equiv.mk
 include tools/xcheck.mk
+include tools/gatesim.mk
 .DEFAULT_GOAL := $(default_goal)
