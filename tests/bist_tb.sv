@@ -1,0 +1,296 @@
+// Memory BIST run of the top at speed, clean or with stuck SRAM read bits from +sram_fault
+`timescale 1ns/1ps
+
+module csc_bist_tb;
+
+  localparam int RESET_CYCLES = 20;
+  localparam int CORE_READY_HCLK = 24;
+  localparam int ACCESS_LIMIT = 200;
+  localparam int BIST_LIMIT = 6000;
+  localparam int BIST_WAIT_LIMIT = 20000;
+  localparam int SLICES = 8;
+  localparam int LOG_ENTRIES = 16;
+
+  localparam real HCLK_PERIOD = 2.5;
+  localparam real HCLK_OFFSET = 0.37;
+  localparam real HCLK_DRIVE = 0.2;
+  localparam real HCLK_LEAD = 0.1;
+  localparam real RESET_FALL = 0.25;
+
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_BIST_CTRL = 12'h020;
+  localparam logic [11:0] ADDR_BIST_STATUS = 12'h024;
+  localparam logic [11:0] ADDR_BIST_LOG = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h4353_4301;
+
+  // design ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b1;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = HTRANS_IDLE;
+  logic ahb_hwrite = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [63:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout !== 1'b0;
+
+  csc_top u_dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cpr_valid     (8'h00),
+    .cpr_sync      (8'h00),
+    .cpr_corr      (16'h0000),
+    .cpr_sym       (2048'h0),
+    .cpr_phase     (160'h0),
+    .cpr_fb_slip   (),
+    .cpr_fb_quad   (),
+    .fec_valid     (),
+    .fec_lag       (),
+    .fec_sym       (),
+    .fec_slip      (),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (3'd2),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_in       (64'h0),
+    .scan_out      (scan_out),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0)
+  );
+
+  // clocks
+  always #0.5 clk = !clk;
+
+  initial begin
+    #(HCLK_OFFSET);
+    forever #(HCLK_PERIOD / 2.0) hclk = !hclk;
+  end
+
+  longint core_cycle = 0;
+  always @(posedge clk)
+    core_cycle <= core_cycle + 1;
+
+  // The slave's outputs are sampled just before each hclk edge, because the zero-delay cells change them at the
+  // edge itself.
+  logic sampled_hreadyout;
+  logic sampled_hresp;
+  logic [31:0] sampled_hrdata;
+
+  initial begin
+    #(HCLK_OFFSET - HCLK_LEAD);
+    forever begin
+      sampled_hreadyout = ahb_hreadyout;
+      sampled_hresp = ahb_hresp;
+      sampled_hrdata = ahb_hrdata;
+      #(HCLK_PERIOD);
+    end
+  end
+
+  int failures = 0;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("bist: %s", message);
+  endtask
+
+  // AHB-Lite single word transfer, returning at the edge that ends the data phase
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                        output logic [31:0] rdata);
+    int cycles;
+    cycles = 0;
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    ahb_hsel = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    do begin
+      @(posedge hclk);
+      if (++cycles > ACCESS_LIMIT)
+        $fatal(1, "bist: address phase of 0x%03h not taken within %0d hclk cycles", address, ACCESS_LIMIT);
+    end while (sampled_hreadyout !== 1'b1);
+    #(HCLK_DRIVE);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : 32'h0;
+    do begin
+      @(posedge hclk);
+      if (++cycles > ACCESS_LIMIT)
+        $fatal(1, "bist: access to 0x%03h not ended within %0d hclk cycles", address, ACCESS_LIMIT);
+    end while (sampled_hreadyout !== 1'b1);
+    if (sampled_hresp !== 1'b0)
+      fail($sformatf("access to 0x%03h ended with HRESP %b", address, sampled_hresp));
+    rdata = sampled_hrdata;
+  endtask
+
+  // stuck read bits, as the SRAM models take them
+  int fault_slice[$];
+  int fault_macro[$];
+  int fault_bit[$];
+  int fault_value[$];
+
+  function automatic void read_faults();
+    string faults;
+    int slice;
+    int macro;
+    int bit_index;
+    int value;
+    int comma;
+    if (!$value$plusargs("sram_fault=%s", faults))
+      return;
+    while (faults.len() > 0) begin
+      if ($sscanf(faults, "%d:%d:%d:%d", slice, macro, bit_index, value) != 4)
+        $fatal(1, "bist: +sram_fault entry '%s' does not parse", faults);
+      fault_slice.push_back(slice);
+      fault_macro.push_back(macro);
+      fault_bit.push_back(bit_index);
+      fault_value.push_back(value);
+      comma = 0;
+      while (comma < faults.len() && faults[comma] != ",")
+        comma++;
+      faults = faults.substr(comma + 1, faults.len() - 1);
+    end
+  endfunction
+
+  // Expected results of March C- over both backgrounds: the fail count, the log entries and their number.
+  function automatic void predict(output int fail_count, output logic [31:0] log_words[$]);
+    bit up[5] = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1};
+    bit polarity[5] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    fail_count = 0;
+    log_words.delete();
+    for (int background = 0; background < 2; background++)
+      for (int element = 0; element < 5; element++)
+        for (int step = 0; step < 256; step++)
+          for (int s = 0; s < SLICES; s++) begin
+            int address;
+            logic [9:0] mask;
+            int lowest_bit [10];
+            int lowest;
+            address = up[element] ? step : 255 - step;
+            mask = '0;
+            lowest = -1;
+            foreach (lowest_bit[m])
+              lowest_bit[m] = 64;
+            foreach (fault_slice[f])
+              for (int m = 0; m < 10; m++) begin
+                int depth;
+                int width;
+                int expected;
+                depth = (m < 8) ? 128 : 256;
+                width = (m < 8) ? 64 : 32;
+                if (fault_slice[f] != s || (fault_macro[f] != 10 && fault_macro[f] != m))
+                  continue;
+                if (address >= depth || fault_bit[f] >= width)
+                  continue;
+                expected = ((background == 1) ? (fault_bit[f] + address) % 2 : 0) ^ polarity[element];
+                if (expected != fault_value[f]) begin
+                  mask[m] = 1'b1;
+                  if (fault_bit[f] < lowest_bit[m])
+                    lowest_bit[m] = fault_bit[f];
+                end
+              end
+            for (int m = 9; m >= 0; m--)
+              if (mask[m])
+                lowest = m;
+            if (mask != '0) begin
+              fail_count += $countones(mask);
+              if (log_words.size() < LOG_ENTRIES)
+                log_words.push_back({1'b1, 3'(s), 4'(lowest), 8'(address), 6'(lowest_bit[lowest]), mask});
+            end
+          end
+    if (fail_count > 16'hFFFF)
+      fail_count = 16'hFFFF;
+  endfunction
+
+  function automatic string entry_text(input logic [31:0] word);
+    return $sformatf("valid %b slice %0d macro %0d address %0d bit %0d mask %03h", word[31], word[30:28],
+                     word[27:24], word[23:16], word[15:10], word[9:0]);
+  endfunction
+
+  initial begin
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    logic [31:0] log_words[$];
+    int fail_count;
+    longint start_cycle;
+    longint cycles;
+
+    read_faults();
+    predict(fail_count, log_words);
+    expected_status = {16'(fail_count), 3'b000, 5'(log_words.size()), 5'b00000, 1'b0, fail_count != 0, 1'b1};
+
+    // Both resets fall after time 0, so the reset synchronizers see an edge.
+    #(RESET_FALL);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (CORE_READY_HCLK) @(posedge hclk);
+
+    access(1'b0, ADDR_ID, 32'h0, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID read as %h, expected %h", data, ID_VALUE));
+
+    // start and poll
+    access(1'b1, ADDR_BIST_CTRL, 32'h1, data);
+    start_cycle = core_cycle;
+    access(1'b0, ADDR_BIST_STATUS, 32'h0, status);
+    if (status[2] !== 1'b1 || status[0] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h right after the start, expected running and not done", status));
+    while (status[0] !== 1'b1) begin
+      if (core_cycle - start_cycle > BIST_WAIT_LIMIT)
+        $fatal(1, "bist: not done after %0d core cycles, BIST_STATUS %h", BIST_WAIT_LIMIT, status);
+      access(1'b0, ADDR_BIST_STATUS, 32'h0, status);
+    end
+    cycles = core_cycle - start_cycle;
+    $display("bist: done after %0d core cycles (limit %0d), BIST_STATUS %h", cycles, BIST_LIMIT, status);
+    if (cycles > BIST_LIMIT)
+      fail($sformatf("run took %0d core cycles, more than the %0d allowed", cycles, BIST_LIMIT));
+
+    // status and log
+    if (status !== expected_status)
+      fail($sformatf("BIST_STATUS %h, expected %h", status, expected_status));
+    for (int i = 0; i < LOG_ENTRIES; i++) begin
+      logic [31:0] expected;
+      expected = (i < log_words.size()) ? log_words[i] : 32'h0;
+      access(1'b0, ADDR_BIST_LOG + 12'(4 * i), 32'h0, data);
+      if (i == 0 && data[31])
+        $display("bist: first log entry %s", entry_text(data));
+      if (data !== expected)
+        fail($sformatf("BIST_LOG[%0d] %h (%s), expected %h (%s)", i, data, entry_text(data), expected,
+                       entry_text(expected)));
+    end
+
+    // verdict
+    if (failures == 0) begin
+      $display("PASS: bist, %0d core cycles, fail %b, %0d log entries, fail count %0d, %0d stuck bits injected",
+               cycles, status[1], status[12:8], status[31:16], fault_slice.size());
+      $finish;
+    end else begin
+      $display("FAIL: bist, %0d failures", failures);
+      $fatal(1, "bist failed");
+    end
+  end
+
+endmodule
