@@ -2,9 +2,13 @@
 include = "signoff/csc_slice.limits.toml"
 design = "designs/csc_slice.json"
 
+[vars]
+# the layout stage judged; a whole run takes the final one
+stage = "final"
+
 [files]
 synth = "build/csc_slice/synth.v"
-def = "build/csc_slice/final.def"
+def = "build/csc_slice/$stage.def"
 gds = "build/csc_slice/final.gds"
 
 [[mode]]
