@@ -14,7 +14,7 @@ LAYOUT = $(MAKE) -f flow/Makefile WORK_DIR=$(BUILD)
 SIGNOFF_JOBS ?= 4
 
 .PHONY: test ci model-test vectors synth slice-place slice-abstract top-place bench mutants equiv-ci early \
-	floorplan-check layout-check xcheck-ci clean
+	floorplan-check layout-check xcheck-ci scan-ci clean
 
 # reference model and vectors
 model-test:
@@ -47,8 +47,10 @@ bench:
 	signoff run signoff/csc_top.toml --only lock,design,bench --out build/signoff/ci_top_bench -j $(SIGNOFF_JOBS)
 	signoff run signoff/csc_slice.toml --only lock,design,bench --out build/signoff/ci_slice_bench -j $(SIGNOFF_JOBS)
 
+# coverage joins the mutants from the RTL freeze on
 mutants:
-	signoff run signoff/csc_top.toml --only mutants --out build/signoff/ci_top_mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/csc_top.toml --only mutants,coverage --out build/signoff/ci_top_mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/csc_slice.toml --only coverage --out build/signoff/ci_slice_coverage -j $(SIGNOFF_JOBS)
 
 early: slice-place $(TOP)/synth.v
 	signoff run signoff/csc_slice.toml --early $(SLICE)/5_dpl.def --out build/signoff/ci_slice_early -j $(SIGNOFF_JOBS)
@@ -61,8 +63,12 @@ equiv-ci: slice-place
 xcheck-ci: $(SLICE)/synth.v
 	$(MAKE) xcheck XCHECK_NETLIST=$(SLICE)/synth.v
 
+# scan shift through the placed slice's chains
+scan-ci: slice-place
+	$(MAKE) scan-slice
+
 # the test command of the README
-test: model-test bench mutants synth slice-place layout-check floorplan-check equiv-ci early xcheck-ci
+test: model-test bench mutants synth slice-place layout-check floorplan-check equiv-ci early xcheck-ci scan-ci
 	@echo "CI PASS"
 
 ci: test

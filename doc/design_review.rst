@@ -10,9 +10,9 @@ fixed plan found four more cases (S1 to S4), which are fixed in the design
 as given in the specification and the interface specification.
 
 Bench runs are named ``test=NAME`` and belong to the top-level testbench.
-The layout and power findings are covered by run records of the layout flow.
-None of these runs, bench or layout, had been made when this table was
-written.
+Every bench run named below passes on the RTL in the sign-off command's bench
+check, at both levels. The layout and power findings are covered by run
+records of the layout flow, where the table says which have been made.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,8 @@ written.
        8 to 24%.
      - low
      - Outline set from the placed and repaired area, 76 × 180 um.
-     - run record of the first slice placement (utilization), not yet run
+     - run record *Slice placement*: 52.9% placed, 55.2% with growth for the
+       tree and repair; the routed figure is not yet measured
    * - S1
      - Overlapping resets could deadlock the handshake. A write raises the
        request, ``hresetn`` holds it, and ``rst_n`` comes before the
@@ -166,7 +167,8 @@ written.
      - The flag (asynchronous set, synchronized release) passes through two
        ordinary ``hclk`` flops before any slave logic uses it, and it is
        held long enough for that copy to see it.
-     - the sign-off crossing check, not yet run, and ``test=both_resets``,
+     - the sign-off crossing check (passes on the placed top, 10 of 10 items),
+       and ``test=both_resets``,
        ``test=core_reset``
 
 The first review also recomputed these and found them to hold, by arithmetic

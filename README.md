@@ -31,18 +31,28 @@ have not been made yet.
 | scan chains | at most 1,000 flops | slice 6 chains of 704 to 706, top 15 of 865 to 866 (clk) and 1 of 92 (hclk) | slice-place-1, top-place-14 |
 | synthesized cells | slice about 24,000, top about 14,000 (plan) | slice 16,461, top 31,901 | first synthesis |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | bench-mutants-2 |
+| coverage | 90% of lines and branches | top 99.4% and 98.6%, slice 100% and 100% | sign-off coverage check, both levels |
+| clock-domain crossings | every crossing listed and of its scheme | 10 of 10 items pass on the placed top | `signoff run signoff/csc_top.toml --only crossings -D stage=5_dpl` |
 | equivalence, placed slice netlist to RTL | proved | proved (29 s) | CI, `make equiv-ci` |
 | four-state reset check | no unknown control output after reset | passes on RTL and on the slice netlist | CI, `make xcheck-ci` |
-| hold, IR drop, DRC, LVS, flat timing | see the specification | not run yet | |
+| scan shift through every chain | every chain shifts | slice, top and assembled top pass (47,483 flops) | `make gatesim` on the placed netlists |
+| gate-level BIST, assembled top | within 6,000 core cycles | 5,153, and a stuck bit is logged where it was put | `make gatesim` on the placed netlists |
+| hold, IR drop, DRC, LVS, flat timing with parasitics | see the specification | not run yet | |
 
 Figures without a sign-off run behind them are the flow's own estimates at the slow corner with ideal clocks.
 The SRAM timing comes from the kit's typical-only fakeram views, so every SRAM path figure is an estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit 233d0cf ("Register the slip events and slice resets in each spine row"). Every
+RTL change after it names its reason (a report, a review finding or a failing test), and coverage runs in CI
+from here on.
 
 ## What is open
 
 - Clock trees, routing, extraction and GDS at both levels, then the full `signoff run` of each level.
 - 963 slew violations at the top after placement, mostly on the slice outputs into the spine.
-- Flat timing across both levels, the scan shift simulation and the gate-level BIST run on the assembled top.
+- Flat timing across both levels with extracted parasitics.
 - Two surviving mutants that no test can see at the specified clocks (runs/2026-12-21-mutants.rst).
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
   corner; the collar paths inside the slices are covered only by the slice's own bist-mode timing.
@@ -52,7 +62,8 @@ The SRAM timing comes from the kit's typical-only fakeram views, so every SRAM p
 The test command is `make test` (CI calls it through `.ci/run`). It runs the reference model's tests, the
 sign-off command's bench and mutant checks on both levels, both syntheses, the slice's flow to detailed
 placement with its layout and floorplan checks, equivalence of the placed slice netlist, the early sign-off of
-both levels and the four-state reset check. Other targets: `make vectors` (regenerates tests/cases from the
+both levels, the four-state reset check and the scan shift through the slice's chains. It takes about 25
+minutes. Other targets: `make vectors` (regenerates tests/cases from the
 model), `make synth`, `make slice-place`, `make top-place`.
 
 `build/` is where every result goes; it is not committed.
