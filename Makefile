@@ -14,7 +14,7 @@ LAYOUT = $(MAKE) -f flow/Makefile WORK_DIR=$(BUILD)
 SIGNOFF_JOBS ?= 4
 
 .PHONY: test ci model-test vectors synth slice-place slice-abstract top-place bench mutants equiv-ci early \
-	floorplan-check layout-check xcheck-ci scan-ci clean
+	floorplan-check layout-check xcheck-ci scan-ci slice-final clean
 
 # reference model and vectors
 model-test:
@@ -32,6 +32,11 @@ slice-place: $(SLICE)/synth.v
 
 slice-abstract: slice-place
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v abstract views
+
+# the slice through clock tree, routing, GDS and its views from the routed database
+slice-final: $(SLICE)/synth.v
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v place cts grt route final
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v VIEW_SOURCE=final abstract views
 
 top-place: $(TOP)/synth.v slice-abstract
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v place

@@ -14,6 +14,7 @@ endif
 PNR ?= openroad
 VIEWER ?= openroad
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export PYTHON
 export NUM_CORES ?= 4
 
@@ -46,6 +47,7 @@ abstract: $(OUT)/$(LEVEL).lef
 cts: $(OUT)/6_cts.odb
 grt: $(OUT)/7_grt.odb
 route: $(OUT)/8_drt.odb
+final: $(OUT)/final.odb $(OUT)/final.gds
 
 # Changing to another netlist or SDC starts the level again, even where the new file is older.
 INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
@@ -74,26 +76,44 @@ $(OUT)/5_dpl.odb: $(OUT)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl
 $(OUT)/6_cts.odb: $(OUT)/5_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scenes.tcl
 	$(RUN) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
+$(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/scenes.tcl
+	$(RUN) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(LOGS)/7_grt.log
+
+$(OUT)/8_drt.odb: $(OUT)/7_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/scenes.tcl
+	$(RUN) $(FLOW_DIR)/detail_route.tcl 2>&1 | tee $(LOGS)/8_drt.log
+
+$(OUT)/final.odb: $(OUT)/8_drt.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/scenes.tcl
+	$(RUN) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/final.log
+	test -f $(OUT)/final.spef
+
+$(OUT)/final.gds: $(OUT)/final.odb $(FLOW_DIR)/gds.py
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/gds.py --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+		--gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) $(OUT)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
+
 # The router draws no pictures, so the placed DEF is drawn by the viewer.
 $(OUT)/5_dpl.png: $(OUT)/5_dpl.odb $(FLOW_DIR)/picture.tcl
 	PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	test -f $@
 
-# Timing views of the placed level, one session a corner, so that each view holds only its own corner's delays.
+# Timing views and abstract of the level, one session a corner, so that each view holds only its own corner's
+# delays. VIEW_SOURCE=final takes them from the routed database and its extracted wires.
 VIEW_SOURCE ?= 5_dpl
 export VIEW_SOURCE
-$(OUT)/$(LEVEL)_slow.lib: $(OUT)/$(VIEW_SOURCE).odb $(FLOW_DIR)/timing_view.tcl
+VIEW_SCRIPT = $(FLOW_DIR)/$(if $(filter 5_dpl,$(VIEW_SOURCE)),timing_view.tcl,routed_view.tcl)
+ABSTRACT_SCRIPT = $(FLOW_DIR)/$(if $(filter 5_dpl,$(VIEW_SOURCE)),abstract.tcl,routed_abstract.tcl)
+$(OUT)/$(LEVEL)_slow.lib: $(OUT)/$(VIEW_SOURCE).odb $(VIEW_SCRIPT)
 	LIB_CORNER=SS VIEW_CORNER=slow $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) view-session
-$(OUT)/$(LEVEL)_fast.lib: $(OUT)/$(VIEW_SOURCE).odb $(FLOW_DIR)/timing_view.tcl
+$(OUT)/$(LEVEL)_fast.lib: $(OUT)/$(VIEW_SOURCE).odb $(VIEW_SCRIPT)
 	LIB_CORNER=FF VIEW_CORNER=fast $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) view-session
-$(OUT)/$(LEVEL)_typical.lib: $(OUT)/$(VIEW_SOURCE).odb $(FLOW_DIR)/timing_view.tcl
+$(OUT)/$(LEVEL)_typical.lib: $(OUT)/$(VIEW_SOURCE).odb $(VIEW_SCRIPT)
 	LIB_CORNER=TT VIEW_CORNER=typical $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) view-session
 views: $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_fast.lib $(OUT)/$(LEVEL)_typical.lib
 view-session:
-	$(RUN) $(FLOW_DIR)/timing_view.tcl 2>&1 | tee $(LOGS)/view_$(VIEW_CORNER).log
+	$(RUN) $(VIEW_SCRIPT) 2>&1 | tee $(LOGS)/view_$(VIEW_CORNER).log
+	test -f $(OUT)/$(LEVEL)_$(VIEW_CORNER).lib
 
-$(OUT)/$(LEVEL).lef: $(OUT)/5_dpl.odb $(FLOW_DIR)/abstract.tcl
-	$(RUN) $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+$(OUT)/$(LEVEL).lef: $(OUT)/$(VIEW_SOURCE).odb $(ABSTRACT_SCRIPT)
+	$(RUN) $(ABSTRACT_SCRIPT) 2>&1 | tee $(LOGS)/abstract.log
 
 # a small picture of the placed level for the documents
 DOC_PICTURE ?= $(ROOT_DIR)/doc/img/$(LEVEL)_placed.png

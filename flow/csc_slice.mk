@@ -22,6 +22,9 @@ export SRAM_SURVIVOR_MASTER = fakeram7_256x32
 export SRAM_SURVIVOR_PATTERN = u_ram_surv_(x|y)
 export SRAM_MASTERS_USED = $(SRAM_LANE_MASTER) $(SRAM_SURVIVOR_MASTER)
 export SURVIVOR_GAP = 5.4
+# 2.16 um is the least common multiple of the 0.27 um rows and the 0.048 um M4 track pitch
+export MACRO_GRID = 2.16
+export LANE_GAP = 0.096
 export LANE_PORT_PATTERN = (in|out)_sym\[([0-9]+)\]
 export LANE_BITS = 32
 

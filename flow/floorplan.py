@@ -158,14 +158,18 @@ def slice_plan(inventory, plan):
     plan.floorplan(width, height)
 
     # SRAMs, mirrored so that their pins on the west edge of the master face the spine
-    column_base = snap((height - len(lanes) * lane_height) / 2, row)
+    # The SRAM pins are on M4 tracks only where the macro's origin is on the common grid of rows and M4
+    # tracks, and two tracks between lanes keep their pin shapes apart from the next lane's obstruction.
+    macro_grid = setting("MACRO_GRID")
+    lane_pitch = lane_height + setting("LANE_GAP")
+    column_base = snap((height - len(lanes) * lane_pitch) / 2, macro_grid)
     lane_centre = {}
     for lane, macro in sorted(lanes.items()):
-        y = column_base + lane * lane_height
+        y = column_base + lane * lane_pitch
         plan.macro(macro["name"], 0.0, y, "MY")
         lane_centre[lane] = y + lane_height / 2
     survivor_x = snap(lane_width + (width - lane_width - survivor_width) / 2, site)
-    survivor_y = snap((height - survivors["x"]["height"]) / 2, row)
+    survivor_y = snap((height - survivors["x"]["height"]) / 2, macro_grid)
     x = survivor_x
     for name in ("x", "y"):
         macro = survivors[name]
@@ -176,7 +180,7 @@ def slice_plan(inventory, plan):
     # Soft blockages on the pin side keep logic out during placement and leave
     # the room to the hold buffers that repair puts on the SRAM inputs.
     band = setting("HOLD_BAND")
-    column_top = column_base + len(lanes) * lane_height
+    column_top = column_base + len(lanes) * lane_pitch
     plan.blockage((lane_width + halo_x, column_base, lane_width + halo_x + band, column_top), soft=True)
     x = survivor_x
     for name in ("x", "y"):

@@ -9,14 +9,27 @@ VT_LIB = $(if $(filter R,$(1)),RVT,$(if $(filter L,$(1)),LVT,SLVT))
 
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# cell libraries of a corner
+CORNER_LIB_FILES = $(foreach vt,$(VT_LIST),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(call VT_LIB,$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call VT_LIB,$(vt))_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(call VT_LIB,$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call VT_LIB,$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(call VT_LIB,$(vt))_$(1)_nldm_220123.lib)
+
 # The slow corner (SS) unless a stage asks for another, as the timing views do.
 LIB_CORNER ?= SS
-export LIB_FILES = $(foreach vt,$(VT_LIST),\
-  $(LIB_DIR)/asap7sc7p5t_AO_$(call VT_LIB,$(vt))_$(LIB_CORNER)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call VT_LIB,$(vt))_$(LIB_CORNER)_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(call VT_LIB,$(vt))_$(LIB_CORNER)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call VT_LIB,$(vt))_$(LIB_CORNER)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(call VT_LIB,$(vt))_$(LIB_CORNER)_nldm_220123.lib)
+export LIB_FILES = $(call CORNER_LIB_FILES,$(LIB_CORNER))
+
+# Stages after placement repair setup at SS and hold at FF together.
+export SLOW_LIB_FILES = $(call CORNER_LIB_FILES,SS)
+export FAST_LIB_FILES = $(call CORNER_LIB_FILES,FF)
+
+# layouts for the GDS merge; the platform ships no fakeram layouts, so those cells stay empty
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeram.*
 
 SRAM_MASTERS = fakeram7_128x64 fakeram7_256x32
 SRAM_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -26,9 +39,18 @@ export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+
+# routing: clock trunks from M4 up, and a quarter of each layer kept back in global routing
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Fill must match each cell's Vt implant, so every Vt brings its own fillers and decaps.
+export FILL_CELLS = $(foreach vt,$(VT_LIST),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+  $(cell)_ASAP7_75t_$(vt)))
 
 # rows, sites and tracks
 export ROW_HEIGHT = 0.270

@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/scenes.tcl
+load_scenes 6_cts
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+
+# global route
+# The router writes the congestion report only where edges overflow, so an old one goes first.
+file delete -force $::env(RESULTS_DIR)/congestion.rpt
+global_route -verbose -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
+estimate_parasitics -global_routing
+read_modes_after_tree
+estimate_parasitics -global_routing
+puts "before repair"
+report_scenes
+
+# repair on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
+
+# figures
+estimate_parasitics -global_routing
+puts "after repair"
+report_scenes
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS_DIR)/7_grt.odb
