@@ -1,0 +1,157 @@
+# Flat timing of csc_top with its eight slices, one constraint mode and one corner a session
+
+set_thread_count $::env(FLAT_THREADS)
+set report_dir $::env(FLAT_REPORT_DIR)
+file mkdir $report_dir
+
+foreach lib [concat $::env(FLAT_LIB_FILES) $::env(FLAT_SRAM_LIBS)] {
+  read_liberty $lib
+}
+
+# Placement estimate of one level
+# This step only turns a placed layout into a SPEF file, which then stands in for the extracted one.
+if {[info exists ::env(FLAT_ESTIMATE_DEF)]} {
+  foreach lef $::env(FLAT_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(FLAT_ESTIMATE_DEF)
+  source $::env(FLAT_SET_RC)
+  estimate_parasitics -placement -spef_file $::env(FLAT_ESTIMATE_SPEF)
+  report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
+  exit 0
+}
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set clocks $::env(FLAT_CLOCKS)
+set slice_instances [lmap index {0 1 2 3 4 5 6 7} { string cat u_slice $index }]
+
+# Netlists
+# The top refers to csc_slice as a module, so both netlists are read and the hierarchy is kept for read_spef -path.
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier csc_top
+
+foreach instance $slice_instances {
+  set cell [get_cells -quiet $instance]
+  if {![llength $cell] || [get_property $cell ref_name] ne "csc_slice"} {
+    error "$instance is not an instance of csc_slice in the linked design"
+  }
+}
+
+# Parasitics
+proc read_parasitics {} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach instance $::slice_instances {
+    read_spef -path $instance $::env(FLAT_SLICE_SPEF)
+  }
+}
+
+# Constraints of the mode
+# With a built tree the port budgets count from the registers' mean clock arrival, which needs the parasitics
+# first. The constraints' port loads then come after the SPEF, so the top's file is read once more to time
+# the port nets with them.
+set ::SIGNOFF_MODE $mode
+if {$clocks eq "propagated"} {
+  read_parasitics
+  set ::clock_tree_built 1
+  read_sdc $::env(FLAT_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(FLAT_TOP_SPEF)
+} else {
+  read_sdc $::env(FLAT_SDC)
+  read_parasitics
+}
+unset ::SIGNOFF_MODE
+
+# Collar select case analysis
+# The top's constraints look the collar flops up quietly, so a flattening that hides them is caught here.
+set collar_flops [get_cells -quiet -hierarchical {*collar_sel$_*}]
+if {$mode ne "shift" && [llength $collar_flops] != [llength $slice_instances]} {
+  error "found [llength $collar_flops] collar select flops, expected one in each of the [llength $slice_instances] slices"
+}
+
+# Parasitic annotation
+# A driver without parasitics fails the run, unless it is a tie cell or drives nothing, as the SPEF files leave
+# those out. A slice file read under the wrong path would leave every slice net bare.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set report [open $report_dir/annotation.rpt w]
+puts $report $annotation
+close $report
+set bare {}
+set section ""
+foreach line [split [string trim $annotation] \n] {
+  if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+    set section partial
+    if {$partial} {
+      error "$partial drivers have parasitics only in part, see $report_dir/annotation.rpt"
+    }
+  } elseif {$section eq "unannotated" && [string match " *" $line]} {
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] <= 1} continue
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_ports $name]]
+      if {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]} continue
+    } else {
+      error "annotation report names $name, which is no pin or port"
+    }
+    lappend bare $name
+  } else {
+    error "annotation report line not understood: $line"
+  }
+}
+if {[llength $bare]} {
+  error "[llength $bare] loaded drivers have no parasitics, first [lindex $bare 0], see $report_dir/annotation.rpt"
+}
+
+# Figures
+# A side with no constrained endpoint reports an infinite slack, which counts as a failed run.
+set figures {}
+set violated 0
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack -$side]
+  if {abs($worst) > 1e20} {
+    error "no $check path was timed"
+  }
+  set tns [sta::total_negative_slack -$side]
+  set count [sta::endpoint_violation_count $side]
+  lappend figures [format "%s %.1f ps, TNS %.1f ps, %d failing endpoints" $check $worst $tns $count]
+  if {$worst < 0} {
+    set violated 1
+  }
+}
+
+# Worst paths
+# Each clock is a path group of its own, so the worst paths of every group are gathered and the worst of
+# them all reported.
+set paths $::env(FLAT_PATHS)
+foreach {check side} {setup max hold min} {
+  set ends [find_timing_paths -path_delay $side -group_path_count $paths -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -sort_by_slack]
+  set ranked [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]]
+  set file $report_dir/${check}_paths.rpt
+  close [open $file w]
+  foreach entry [lrange $ranked 0 [expr {$paths - 1}]] {
+    set end [lindex $entry 1]
+    report_checks -path_delay $side -from [get_property $end startpoint] -to [get_property $end endpoint] \
+      -fields {slew cap fanout} -digits 1 >> $file
+  }
+  report_checks -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max -1e-6 \
+    -format end > $report_dir/${check}_violators.rpt
+}
+check_setup -verbose > $report_dir/check_setup.rpt
+
+# Summary
+set verdict [expr {$violated ? "VIOLATED" : "MET"}]
+set line [format "%-5s %-4s  %s  %s  (%s parasitics, %s clocks)  %s" $mode $corner {*}$figures \
+  $::env(FLAT_PARASITICS) $clocks $verdict]
+puts $line
+set summary [open $report_dir/summary.txt w]
+puts $summary $line
+close $summary
