@@ -35,10 +35,11 @@ EQUIV_RUN = $(EQUIV) --config
 build/%.equiv.log: build/%.equiv.yaml
 	$(EQUIV_RUN) $< > $@
 
-# Equivalence of the slice, the four-state reset check and the gate-level scan and BIST runs
+# Equivalence of the slice, the four-state reset check, the gate-level scan and BIST runs and flat timing
 # The includer's default goal is kept, because these files define the first plain targets.
 default_goal := $(.DEFAULT_GOAL)
 include tools/equiv.mk
 include tools/xcheck.mk
 include tools/gatesim.mk
+include tools/flat.mk
 .DEFAULT_GOAL := $(default_goal)
