@@ -38,7 +38,8 @@ slice-final: $(SLICE)/synth.v
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v place cts grt route final
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v VIEW_SOURCE=final abstract views
 
-top-place: $(TOP)/synth.v slice-abstract
+# the top is placed against the routed slice's abstract and views
+top-place: $(TOP)/synth.v slice-final
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v place
 
 layout-check: slice-place
