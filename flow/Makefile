@@ -68,7 +68,7 @@ $(OUT)/3_scan.odb: $(OUT)/2_pdn.odb $(FLOW_DIR)/scan_swap.tcl
 $(OUT)/4_gpl.odb: $(OUT)/3_scan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl
 	$(RUN) $(FLOW_DIR)/global_place.tcl 2>&1 | tee $(LOGS)/4_gpl.log
 
-$(OUT)/5_dpl.odb: $(OUT)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl
+$(OUT)/5_dpl.odb: $(OUT)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/port_buffers.tcl
 	$(RUN) $(FLOW_DIR)/detail_place.tcl 2>&1 | tee $(LOGS)/5_dpl.log
 	test -f $(OUT)/5_dpl.def
 
@@ -76,7 +76,7 @@ $(OUT)/5_dpl.odb: $(OUT)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl
 $(OUT)/6_cts.odb: $(OUT)/5_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scenes.tcl
 	$(RUN) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
-$(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/scenes.tcl
+$(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/port_buffers.tcl
 	$(RUN) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(LOGS)/7_grt.log
 
 $(OUT)/8_drt.odb: $(OUT)/7_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/scenes.tcl
@@ -86,9 +86,11 @@ $(OUT)/final.odb: $(OUT)/8_drt.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/scenes.tcl
 	$(RUN) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/final.log
 	test -f $(OUT)/final.spef
 
-$(OUT)/final.gds: $(OUT)/final.odb $(FLOW_DIR)/gds.py
+# A hardened block's own GDS (BLOCK_GDS_FILES) fills its cell.
+$(OUT)/final.gds: $(OUT)/final.odb $(FLOW_DIR)/gds.py $(BLOCK_GDS_FILES)
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/gds.py --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-		--gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) $(OUT)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
+		--gds $(GDS_FILES) $(if $(BLOCK_GDS_FILES),--blocks $(BLOCK_GDS_FILES)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--top $(DESIGN_NAME) $(OUT)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
 # The router draws no pictures, so the placed DEF is drawn by the viewer.
 $(OUT)/5_dpl.png: $(OUT)/5_dpl.odb $(FLOW_DIR)/picture.tcl

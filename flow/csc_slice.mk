@@ -48,6 +48,8 @@ export SCAN_CHAIN_MAX = 1000
 
 # placement
 export PLACE_DENSITY = 0.62
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export PORT_BUFFER_SKIP = clk scan_en test_mode
 
 # picture, in um a pixel
 export PICTURE_RESOLUTION = 0.15

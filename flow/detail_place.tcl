@@ -10,6 +10,10 @@ repair_design
 repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]
 repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]
 
+if {[info exists ::env(PORT_BUFFER_CELL)]} {
+  source $::env(FLOW_DIR)/port_buffers.tcl
+}
+
 # legal placement
 detailed_placement
 optimize_mirroring

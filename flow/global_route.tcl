@@ -21,6 +21,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(PORT_BUFFER_CELL)]} {
+  source $::env(FLOW_DIR)/port_buffers.tcl
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
