@@ -9,7 +9,7 @@ stage = "final"
 [files]
 synth = "build/csc_slice/synth.v"
 def = "build/csc_slice/$stage.def"
-gds = "build/csc_slice/final.gds"
+gds = "build/csc_slice/$stage.gds"
 
 [[mode]]
 name = "func"

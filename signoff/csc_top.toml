@@ -9,7 +9,7 @@ stage = "final"
 [files]
 synth = "build/csc_top/synth.v"
 def = "build/csc_top/$stage.def"
-gds = "build/csc_top/final.gds"
+gds = "build/csc_top/$stage.gds"
 
 [[mode]]
 name = "func"
