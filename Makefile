@@ -14,7 +14,7 @@ LAYOUT = $(MAKE) -f flow/Makefile WORK_DIR=$(BUILD)
 SIGNOFF_JOBS ?= 4
 
 .PHONY: test ci model-test vectors synth slice-place slice-abstract top-place bench mutants equiv-ci early \
-	floorplan-check layout-check xcheck-ci scan-ci slice-final clean
+	floorplan-check layout-check xcheck-ci scan-ci slice-final top-final signoff clean
 
 # reference model and vectors
 model-test:
@@ -78,6 +78,21 @@ test: model-test bench mutants synth slice-place layout-check floorplan-check eq
 	@echo "CI PASS"
 
 ci: test
+
+# the whole sign-off: every level from the RTL to GDS, the sign-off command at each level and our own checks
+top-final: $(TOP)/synth.v slice-final
+	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v place cts grt route final
+
+# Every step runs even where an earlier one fails, and any failure fails the target.
+signoff: slice-final top-final
+	status=0; \
+	signoff run signoff/csc_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/csc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v check || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) gatesim GATESIM_SLICE=$(SLICE)/final.v GATESIM_TOP=$(TOP)/final.v || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(SLICE)/final.v || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/csc_slice build/csc_top build/signoff
