@@ -50,17 +50,17 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=slips,boundary",
-      "+test=lag",
+      "+test=slips,boundary,pilot_ties",
+      "+test=lag,lag_edge",
       "+test=gaps,extremes",
-      "+test=echo",
-      "+test=acquire",
+      "+test=echo,acquire",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=bist",
       "+test=bist_fault +sram_fault=3:5:17:1,1:2:40:1",
-      "+test=bist_fault +sram_fault=6:10:0:0"
+      "+test=bist_fault +sram_fault=6:10:0:0",
+      "+test=bist_fault +sram_fault=0:7:28:1,0:7:45:1"
     ]
   },
   "spec": "doc/specification.rst",

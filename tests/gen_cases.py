@@ -72,6 +72,9 @@ class Engine:
         self.strays = {}
         self.phase_steps = {}
 
+        # symbols set by the case, keyed by stream index
+        self.fixed = {}
+
         # closed loop
         self.reactions = []
         self.default_reaction = None
@@ -81,6 +84,8 @@ class Engine:
         self.sent = {}
 
     def transmit(self, index):
+        if index in self.fixed:
+            return self.fixed[index]
         if index % 64 == 0:
             pilot = (index // 64) % 127
             x = self.pilots[0][pilot]
@@ -573,6 +578,101 @@ def case_boundary():
     return case
 
 
+def case_pilot_ties():
+    case = Case("pilot_ties", 113, 1400)
+    case.write(REG_PENALTY, 0)
+    case.write(REG_LAG, 512 | (4 << 16) | (1 << 25))
+    end = TRAFFIC_START + 800
+
+    # With pilots of amplitude 8 a neighbouring state costs 16 more. Each Y excursion of 128 LSB
+    # spans one pilot step and ties the path through the neighbour on phase alone, so that pilot
+    # keeps the decoded path, and the tie rule would otherwise take the neighbour. Lag tracking is
+    # off, because such small pilots lose A(0) to both sides in every window.
+    for index in range(SLICES):
+        offset = ((index * 3) % 4, 1 + index % 3)
+        engine = case.engine(index, TRAFFIC_START, end, offset=offset, pilot_amplitude=8,
+                             symbol_noise=0, phase_noise=0, wander=False)
+        for pilot in range(6, 96, 3):
+            step = -128 if (pilot // 3 + index) % 4 else 128
+            start = 8 * pilot - (pilot + index) % 2
+            engine.phase_steps.setdefault(start, []).append((1, step))
+            engine.phase_steps.setdefault(8 * pilot + 2, []).append((1, -step))
+    case.notes.append("penalties 0, lag tracking off, Y excursions of 128 LSB across every third pilot")
+    return case
+
+
+def spread(total, count):
+    return [total // count + (1 if number < total % count else 0) for number in range(count)]
+
+
+def lag_neighbours(rng, total, count, x_metric):
+    """Symbols whose |I| + |Q| over both polarizations add up to total, with x_metric on X."""
+    symbols = []
+    for share in spread(total, count):
+        y_metric = share - x_metric
+        parts = (x_metric - x_metric // 2, x_metric // 2, y_metric - y_metric // 2, y_metric // 2)
+        symbols.append(tuple(value if rng.randrange(2) else -value for value in parts))
+    return symbols
+
+
+def along_pilots(pilots, total, x_metric):
+    """The same sums, each symbol in its pilot's direction so that its pilot costs are right."""
+    symbols = []
+    for share, (x, y) in zip(spread(total, len(pilots)), pilots):
+        y_metric = share - x_metric
+        symbols.append((x[0] * (x_metric - x_metric // 2), x[1] * (x_metric // 2),
+                        y[0] * (y_metric - y_metric // 2), y[1] * (y_metric // 2)))
+    return symbols
+
+
+def case_lag_edge():
+    case = Case("lag_edge", 114, 1200)
+    threshold = 200
+    window = 8
+    amplitude = 98
+    seeds = (0x1D, 0x62)
+    case.write(REG_SEED, seeds[0] | (seeds[1] << 8))
+    case.write(REG_LAG, threshold | (3 << 16) | (1 << 24) | (1 << 25))
+
+    # Windows of 8 noise-free pilots whose lag sums sit exactly at the threshold or one above it.
+    # Every pilot and every X neighbour has bit 2 of its X lag metric set (196, 212 or 188). A
+    # window that takes a lag moves the tracker by one lane, so the next window is built around
+    # the moved lane and takes it back, with symbols in the pilot's direction at its lag 0.
+    plan = ("plain", "level", "up", "back", "plain", "down", "return", "plain", "plain")
+    end = TRAFFIC_START + 8 * window * len(plan) + 24
+    pilot_sum = 4 * window * amplitude
+    above = pilot_sum + threshold + 1
+    below = pilot_sum - threshold - 1
+    tables = [pilot_table(seed) for seed in seeds]
+    rng = case.rng
+    for index in range(SLICES):
+        engine = case.engine(index, TRAFFIC_START, end, offset=random_offset(rng),
+                             pilot_amplitude=amplitude, symbol_noise=0, phase_noise=0)
+        for number, kind in enumerate(plan):
+            first = number * window
+            pilots = [(tables[0][k % 127], tables[1][k % 127]) for k in range(first, first + window)]
+            low = [tuple(rng.choice((-32, 32)) for _ in range(4)) for _ in range(window)]
+            if kind == "plain":
+                around = {-1: low, 1: low}
+            elif kind == "level":
+                around = {-1: lag_neighbours(rng, pilot_sum + threshold, window, 212),
+                          1: lag_neighbours(rng, pilot_sum + threshold, window, 212)}
+            elif kind == "up":
+                around = {-1: lag_neighbours(rng, pilot_sum, window, 196),
+                          1: lag_neighbours(rng, above, window, 212)}
+            elif kind == "back":
+                around = {1: along_pilots(pilots, below, 188), 2: lag_neighbours(rng, below, window, 188)}
+            elif kind == "down":
+                around = {-1: lag_neighbours(rng, above, window, 212),
+                          1: lag_neighbours(rng, pilot_sum, window, 196)}
+            else:
+                around = {-2: low, -1: along_pilots(pilots, below, 188)}
+            for position, symbols in around.items():
+                for k, symbol in enumerate(symbols):
+                    engine.fixed[64 * (first + k) + position] = symbol
+    case.notes.append(f"lag window {window} pilots, threshold {threshold}, windows {', '.join(plan)}")
+    return case
+
 CASES = {
     "workload": case_workload,
     "slips": case_slips,
@@ -586,6 +686,8 @@ CASES = {
     "both_resets": case_both_resets,
     "bist": case_bist,
     "boundary": case_boundary,
+    "pilot_ties": case_pilot_ties,
+    "lag_edge": case_lag_edge,
 }
 
 
