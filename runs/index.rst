@@ -1,10 +1,10 @@
 Runs
 ====
 
-Every run that decided something, in order. Timing is the router's estimate at the slow corner (SS, 0.63 V,
-100 C) in func mode with ideal clocks, 5% derates and 30 ps setup uncertainty. Hold is not judged before the
-clock tree, and no run has been routed yet, so the overflow column gives the placer's final density overflow
-and the DRC column is empty.
+Every run that decided something, in order. Up to placement, timing is the router's estimate at the slow
+corner (SS, 0.63 V, 100 C) in func mode with ideal clocks, 5% derates and 30 ps setup uncertainty, hold is not
+judged, and the overflow column gives the placer's final density overflow. The slice's sign-off runs give the
+sign-off command's figures over every mode and corner with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,23 @@ and the DRC column is empty.
      - n/a
      - n/a
      - `mutants <2026-12-21-mutants.rst>`_
+   * - slice-signoff-1
+     - csc_slice
+     - GDS, whole sign-off run
+     - +26.3 (every mode)
+     - 0
+     - +7.3
+     - one gcell edge one track over
+     - 0
+     - 3,007 um² of cells, 54%
+     - `slice sign-off <2026-12-21-slice-signoff.rst>`_
+   * - slice-signoff-2
+     - csc_slice
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +44.6 (every mode)
+     - 0
+     - +10.1
+     - 2 tracks on 2 gcell edges after repair
+     - 0
+     - 3,003 um² of cells, 54.3%
+     - `slice sign-off <2026-12-21-slice-signoff.rst>`_

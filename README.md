@@ -12,8 +12,9 @@ registers in `doc/interface.rst`, and the review of its plan in `doc/design_revi
 delay-buffer SRAMs on the west edge, the two survivor SRAMs at mid-height, every pin on the spine-facing east
 edge. The placed top is in `doc/img/csc_top_placed.png`.
 
-**The design is not signed off.** Both levels are placed; clock trees, routing, GDS and the full sign-off run
-have not been made yet.
+**The design is not signed off.** The slice passes the whole sign-off run (`SIGNOFF PASS csc_slice`, runs
+record *Slice routing and sign-off*). The top is placed, but its clock tree, routing, GDS and sign-off run have
+not been made yet.
 
 ## Targets and results
 
@@ -23,9 +24,12 @@ have not been made yet.
 | CPR port to FEC port | at most 272 cycles | 263 on every engine | bench `test=workload` |
 | feedback round trip | equal on every engine | 266 on every engine | bench `test=acquire` vectors |
 | BIST of all 80 macros | at most 6,000 core cycles | 5,153 | bench `test=bist` |
-| core clock at SS, placed slice | 1.0 GHz, WNS ≥ 0 at sign-off | WNS +62.4 ps (ideal clocks, placement estimate) | slice-place-1 |
+| sign-off, csc_slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-signoff-2 |
+| core clock, routed slice, every mode | 1.0 GHz at SS, hold at FF | setup +44.6 ps, hold +10.1 ps (extracted) | slice-signoff-2 |
+| static IR drop in the slice | at most 1% | 0.43% | slice-signoff-2 |
+| slice power on the workload | (estimate) | 38.1 mW, SRAMs by their Liberty views | slice-signoff-2 |
 | core clock at SS, placed top | 1.0 GHz, WNS ≥ 0 at sign-off | WNS −47.3 ps, TNS −54 ps (placement estimate) | top-place-14 |
-| slice utilization | 54% | 52.9% placed | slice-place-1 |
+| slice utilization | 54% | 54.3% routed | slice-signoff-2 |
 | channels between slices | at most 12 um | 5.94 um | top-place-14 |
 | SLVT share | at most 25% a level | slice 4.5%, top 1.4% placed | slice-place-1, top-place-14 |
 | scan chains | at most 1,000 flops | slice 6 chains of 704 to 706, top 15 of 865 to 866 (clk) and 1 of 92 (hclk) | slice-place-1, top-place-14 |
@@ -37,7 +41,7 @@ have not been made yet.
 | four-state reset check | no unknown control output after reset | passes on RTL and on the slice netlist | CI, `make xcheck-ci` |
 | scan shift through every chain | every chain shifts | slice, top and assembled top pass (47,483 flops) | `make gatesim` on the placed netlists |
 | gate-level BIST, assembled top | within 6,000 core cycles | 5,153, and a stuck bit is logged where it was put | `make gatesim` on the placed netlists |
-| hold, IR drop, DRC, LVS, flat timing with parasitics | see the specification | not run yet | |
+| top: hold, IR drop, DRC, LVS; flat timing with parasitics | see the specification | not run yet | |
 
 Figures without a sign-off run behind them are the flow's own estimates at the slow corner with ideal clocks.
 The SRAM timing comes from the kit's typical-only fakeram views, so every SRAM path figure is an estimate.
@@ -50,9 +54,11 @@ from here on.
 
 ## What is open
 
-- Clock trees, routing, extraction and GDS at both levels, then the full `signoff run` of each level.
+- The top's clock tree, routing, extraction and GDS, then its full `signoff run` and flat timing with the
+  extracted parasitics of both levels.
+- The slice's figures must be recorded again on its next whole run, since each 128x64 SRAM now carries the
+  0.16 mW that brings it to the assumed 3 mW.
 - 963 slew violations at the top after placement, mostly on the slice outputs into the spine.
-- Flat timing across both levels with extracted parasitics.
 - Two surviving mutants that no test can see at the specified clocks (runs/2026-12-21-mutants.rst).
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
   corner; the collar paths inside the slices are covered only by the slice's own bist-mode timing.
