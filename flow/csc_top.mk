@@ -59,3 +59,19 @@ export PLACE_DENSITY = 0.60
 
 # picture, in um a pixel
 export PICTURE_RESOLUTION = 0.25
+
+# views of each corner for the stages after placement
+export SLOW_MACRO_LIBS = $(WORK_DIR)/csc_slice/csc_slice_slow.lib
+export FAST_MACRO_LIBS = $(WORK_DIR)/csc_slice/csc_slice_fast.lib
+
+# clock tree and repair
+# The spine stages keep their places when the regions go, so that each hop stays within a row pitch.
+export HELD_GROUPS = $(foreach row,$(STAGE_REGION_ROWS),row$(row)_stages)
+# The CPR inputs are timed from the mean clock arrival, with 5% derates on the tree and no pessimism removed,
+# so their window narrows as the tree grows. LVT buffers keep the tree about 80 ps shorter at SS than RVT.
+export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_L)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# GDS: each slice's own layout
+export BLOCK_GDS_FILES = $(WORK_DIR)/csc_slice/final.gds

@@ -18,11 +18,46 @@ def macro_names(lef_files):
     return names
 
 
+def merge_block(layout, path, masters):
+    """Fill a hardened block's empty cell from its own GDS, sharing the kit's cells already read."""
+    part = db.Layout()
+    part.read(path)
+    if abs(part.dbu - layout.dbu) > 1e-12:
+        sys.exit(f"gds: {path} has a database unit of {part.dbu}, the design {layout.dbu}")
+    tops = list(part.top_cells())
+    if len(tops) != 1:
+        sys.exit(f"gds: {path} has {len(tops)} top cells")
+    block = tops[0]
+    target = layout.cell(block.name)
+    if target is None:
+        sys.exit(f"gds: the design has no cell {block.name} for {path}")
+
+    # The block's copies of the kit's cells are emptied, and its other cells whose names the design uses too
+    # (the vias of its own DEF) are renamed to keep them apart.
+    for cell in list(part.each_cell()):
+        if cell.cell_index() == block.cell_index():
+            continue
+        if layout.cell(cell.name) is None:
+            continue
+        if cell.name in masters:
+            cell.clear()
+        else:
+            part.rename_cell(cell.cell_index(), f"{block.name}_{cell.name}")
+
+    # Read back into the design, cells of the same name join: the block's content goes into its empty cell,
+    # and the emptied kit cells add nothing.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    layout.read_bytes(part.write_bytes(options), db.LoadLayoutOptions())
+    print(f"gds: {block.name} from {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' and macros'")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--blocks", nargs="*", default=[], help="layouts of the hardened blocks")
     parser.add_argument("--allow-empty", default="", help="pattern of the masters that may have no layout")
     parser.add_argument("--top", required=True)
     parser.add_argument("def_file")
@@ -49,6 +84,8 @@ def main():
             cell.clear()
     for path in args.gds:
         layout.read(path)
+    for path in args.blocks:
+        merge_block(layout, path, masters)
 
     # Only the design's own tree is written, without the unused cells of the kit's files.
     output = db.Layout()

@@ -12,12 +12,24 @@ proc read_modes {} {
   unset ::SIGNOFF_MODE
 }
 
-# The SRAMs have one view, which serves both corners.
+# A macro with one view (the SRAMs) uses it at both corners. A hardened block brings a view for each corner
+# in SLOW_MACRO_LIBS and FAST_MACRO_LIBS.
+proc macro_views {corner} {
+  if {[info exists ::env(${corner}_MACRO_LIBS)]} {
+    return $::env(${corner}_MACRO_LIBS)
+  }
+  return $::env(ADDITIONAL_LIBS)
+}
+
 proc load_scenes {name} {
-  set slow [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-  set fast [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-  foreach lib [concat $slow $::env(FAST_LIB_FILES)] {
-    read_liberty $lib
+  set slow [concat $::env(SLOW_LIB_FILES) [macro_views SLOW]]
+  set fast [concat $::env(FAST_LIB_FILES) [macro_views FAST]]
+  set read {}
+  foreach lib [concat $slow $fast] {
+    if {$lib ni $read} {
+      read_liberty $lib
+      lappend read $lib
+    }
   }
   read_db $::env(RESULTS_DIR)/$name.odb
   read_modes
