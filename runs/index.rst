@@ -119,3 +119,13 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - 0
      - 3,003 um² of cells, 54.3%
      - `slice sign-off <2026-12-21-slice-signoff.rst>`_
+   * - top-route-1
+     - csc_top
+     - global route (detailed route not started)
+     - −75.0
+     - −954
+     - +3.0
+     - 3,210 tracks on 2,919 edges
+     - not routed
+     - 162,419 cells
+     - `top route <2026-12-21-top-route.rst>`_

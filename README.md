@@ -13,7 +13,8 @@ delay-buffer SRAMs on the west edge, the two survivor SRAMs at mid-height, every
 edge. The placed top is in `doc/img/csc_top_placed.png`.
 
 **The design is not signed off.** The slice passes the whole sign-off run (`SIGNOFF PASS csc_slice`, runs
-record *Slice routing and sign-off*). The top is placed, but its clock tree, routing, GDS and sign-off run have
+record *Slice routing and sign-off*). The top has its clock tree and stops at global route, 75 ps short and over
+capacity after repair (runs record *Top clock tree and global route*); its routing, GDS and sign-off run have
 not been made yet.
 
 ## Targets and results
@@ -54,8 +55,9 @@ from here on.
 
 ## What is open
 
-- The top's clock tree, routing, extraction and GDS, then its full `signoff run` and flat timing with the
-  extracted parasitics of both levels.
+- The top's detailed routing, extraction and GDS, then its full `signoff run` and flat timing with the
+  extracted parasitics of both levels. Global route leaves the clock spread at 168 ps and adds 52,000 buffers
+  on nets into or over the slices, which overflow the re-route.
 - The slice's figures must be recorded again on its next whole run, since each 128x64 SRAM now carries the
   0.16 mW that brings it to the assumed 3 mW.
 - 963 slew violations at the top after placement, mostly on the slice outputs into the spine.
