@@ -77,7 +77,7 @@ Lines from the last report (``make -f flow/Makefile LEVEL=csc_top paths``)::
     tns max -53.87
     [INFO RSZ-0034] Found 963 slew violations.
 
-Open: 963 slew violations remain after placement repair, most of them on the slices' output pins into the
-spine, whose drive comes from the placed slice's view. The top has 113,990 placed cells, of which 61,546 are
+The 963 slew violations in that report are what the repair found before it ran, not what it left. With the
+routed slice's views two remained after repair (runs record *Top clock tree and global route*). The top has 113,990 placed cells, of which 61,546 are
 repair buffers on the 2,300-bit spine and 20,556 are taps, against a plan of 206,000 cells in all. Clock tree,
 routing and extraction have not been run at the top.

@@ -60,7 +60,6 @@ from here on.
   on nets into or over the slices, which overflow the re-route.
 - The slice's figures must be recorded again on its next whole run, since each 128x64 SRAM now carries the
   0.16 mW that brings it to the assumed 3 mW.
-- 963 slew violations at the top after placement, mostly on the slice outputs into the spine.
 - Two surviving mutants that no test can see at the specified clocks (runs/2026-12-21-mutants.rst).
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
   corner; the collar paths inside the slices are covered only by the slice's own bist-mode timing.
