@@ -71,6 +71,12 @@ Notes from the run: the fakeram macros have typical views only, so every SRAM pa
 SRAMs have no layout in the kit and are black boxes in DRC and LVS; the kit has no antenna rules. The second
 run judged the slice from a build folder of its own, made by the same flow from the same netlist.
 
-Open: each 128x64 SRAM draws 2.84 mW by its Liberty view against the 3 mW the specification assumes. The
-sign-off configuration now adds the 0.16 mW difference to each of the eight, which raises the recorded power by
-about 1.3 mW, so the figures must be recorded again on the next whole run.
+Third sign-off run
+------------------
+
+Each 128x64 SRAM draws 2.84 mW by its Liberty view on the workload, against the 3 mW the specification
+assumes, so the sign-off configuration now adds the 0.16 mW difference to each of the eight (a 256x32 keeps its
+2.83 mW, above the assumed 2 mW). The third run gave ``SIGNOFF PASS csc_slice`` again with the power at
+39.3 mW (SRAMs 29.7 mW), the IR drop still 0.43%, every other figure as in the second run, and recorded the
+figures in runs/signoff.csv. It judged the slice that ``make slice-final`` rebuilds in build/csc_slice, byte for
+byte the same DEF and netlist.

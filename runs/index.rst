@@ -129,3 +129,13 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - not routed
      - 162,419 cells
      - `top route <2026-12-21-top-route.rst>`_
+   * - slice-signoff-3
+     - csc_slice
+     - GDS, whole sign-off run, SIGNOFF PASS, recorded
+     - +44.6 (every mode)
+     - 0
+     - +10.1
+     - 2 tracks on 2 gcell edges after repair
+     - 0
+     - 3,003 um² of cells, 54.3%, 39.3 mW
+     - `slice sign-off <2026-12-21-slice-signoff.rst>`_

@@ -10,7 +10,7 @@ csc_slice,exceptions,9
 csc_slice,hold_slack_ns,0.010146
 csc_slice,max_delays_ns,1.45
 csc_slice,period_ns,1
-csc_slice,power_mw,38.0647
+csc_slice,power_mw,39.3447
 csc_slice,setup_slack_ns,0.044636
 csc_slice,synth_cells,16461
 csc_slice,timed_endpoints,28390

@@ -71,6 +71,12 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# SRAM power as the specification assumes it: on the workload the Liberty view gives each 128x64 about
+# 2.84 mW, so 0.16 mW brings it to the assumed 3 mW. A 256x32 keeps its Liberty figure (2.83 mW), which is
+# above the assumed 2 mW and so the safer bound.
+[power]
+macro_mw.fakeram7_128x64 = 0.16
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

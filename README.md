@@ -25,12 +25,12 @@ not been made yet.
 | CPR port to FEC port | at most 272 cycles | 263 on every engine | bench `test=workload` |
 | feedback round trip | equal on every engine | 266 on every engine | bench `test=acquire` vectors |
 | BIST of all 80 macros | at most 6,000 core cycles | 5,153 | bench `test=bist` |
-| sign-off, csc_slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-signoff-2 |
-| core clock, routed slice, every mode | 1.0 GHz at SS, hold at FF | setup +44.6 ps, hold +10.1 ps (extracted) | slice-signoff-2 |
-| static IR drop in the slice | at most 1% | 0.43% | slice-signoff-2 |
-| slice power on the workload | (estimate) | 38.1 mW, SRAMs by their Liberty views | slice-signoff-2 |
+| sign-off, csc_slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-signoff-3 |
+| core clock, routed slice, every mode | 1.0 GHz at SS, hold at FF | setup +44.6 ps, hold +10.1 ps (extracted) | slice-signoff-3 |
+| static IR drop in the slice | at most 1% | 0.43% | slice-signoff-3 |
+| slice power on the workload | (estimate) | 39.3 mW, each 128x64 SRAM at the assumed 3 mW | slice-signoff-3 |
 | core clock at SS, placed top | 1.0 GHz, WNS ≥ 0 at sign-off | WNS −47.3 ps, TNS −54 ps (placement estimate) | top-place-14 |
-| slice utilization | 54% | 54.3% routed | slice-signoff-2 |
+| slice utilization | 54% | 54.3% routed | slice-signoff-3 |
 | channels between slices | at most 12 um | 5.94 um | top-place-14 |
 | SLVT share | at most 25% a level | slice 4.5%, top 1.4% placed | slice-place-1, top-place-14 |
 | scan chains | at most 1,000 flops | slice 6 chains of 704 to 706, top 15 of 865 to 866 (clk) and 1 of 92 (hclk) | slice-place-1, top-place-14 |
@@ -58,8 +58,6 @@ from here on.
 - The top's detailed routing, extraction and GDS, then its full `signoff run` and flat timing with the
   extracted parasitics of both levels. Global route leaves the clock spread at 168 ps and adds 52,000 buffers
   on nets into or over the slices, which overflow the re-route.
-- The slice's figures must be recorded again on its next whole run, since each 128x64 SRAM now carries the
-  0.16 mW that brings it to the assumed 3 mW.
 - Two surviving mutants that no test can see at the specified clocks (runs/2026-12-21-mutants.rst).
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
   corner; the collar paths inside the slices are covered only by the slice's own bist-mode timing.
