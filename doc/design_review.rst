@@ -107,7 +107,9 @@ records of the layout flow, where the table says which have been made.
      - The analysis takes the Liberty figure and adds only what brings a
        128x64 up to 3 mW. A 256x32 keeps its Liberty figure. Both go into the
        hand-off.
-     - run record of the first power analysis, not yet run
+     - run record *Slice routing and sign-off*: each 128x64 at 2.84 mW by
+       Liberty plus 0.16 mW, each 256x32 at its 2.83 mW; the top's power
+       analysis is not yet run
    * - R11
      - One feed point a bump misses the top's 2% IR share at about
        2.3 W/mm².
@@ -127,9 +129,10 @@ records of the layout flow, where the table says which have been made.
        because hold buffers on 668 SRAM inputs and scan-to-route growth add
        8 to 24%.
      - low
-     - Outline set from the placed and repaired area, 76 × 180 um.
-     - run record *Slice placement*: 52.9% placed, 55.2% with growth for the
-       tree and repair; the routed figure is not yet measured
+     - Outline set from the placed and repaired area (68 × 180 um from the
+       first synthesis, in place of the planned 76 × 180 um).
+     - run records *Slice placement* (52.9% placed) and *Slice routing and
+       sign-off* (54.3% routed)
    * - S1
      - Overlapping resets could deadlock the handshake. A write raises the
        request, ``hresetn`` holds it, and ``rst_n`` comes before the
