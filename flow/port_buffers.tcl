@@ -43,4 +43,8 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr added
 }
+# supply pins of the new buffers
+if {$added} {
+  global_connect
+}
 puts "port buffers: $added added"
