@@ -70,8 +70,9 @@ xcheck-ci: $(SLICE)/synth.v
 	$(MAKE) xcheck XCHECK_NETLIST=$(SLICE)/synth.v
 
 # scan shift through the placed slice's chains
+# The top is not placed in CI, so its netlist is not asked for.
 scan-ci: slice-place
-	$(MAKE) scan-slice
+	$(MAKE) scan-slice GATESIM_TOP=$(SLICE)/5_dpl.v GATESIM_NAME=ci_slice
 
 # the test command of the README
 test: model-test bench mutants synth slice-place layout-check floorplan-check equiv-ci early xcheck-ci scan-ci
