@@ -16,6 +16,8 @@ $(SYNTH_DIR)/%/synth.v: tools/synth.tcl constraints/%.sdc $(RTL_SOURCES)
 	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $* $(@D) 2> $(@D).log
 
 # Place and route: a stage script in OpenROAD's commands, run as laypnr -exit SCRIPT
+# The stages after placement call the hooks of tools/layout_hooks.tcl for laypnr's own settings.
+export LAYOUT_HOOKS ?= $(abspath tools/layout_hooks.tcl)
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 build/%.pnr.log: flow/%.tcl
