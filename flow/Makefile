@@ -37,7 +37,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place cts grt route final picture check layout-check abstract views view-session paths doc-picture clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture check layout-check abstract views view-session paths doc-picture bump-feeds clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -73,16 +73,16 @@ $(OUT)/5_dpl.odb: $(OUT)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/port
 	test -f $(OUT)/5_dpl.def
 
 # Stages after placement time every mode at SS and FF.
-$(OUT)/6_cts.odb: $(OUT)/5_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scenes.tcl
+$(OUT)/6_cts.odb: $(OUT)/5_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
-$(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/scenes.tcl $(FLOW_DIR)/port_buffers.tcl
+$(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/port_buffers.tcl
 	$(RUN) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(LOGS)/7_grt.log
 
-$(OUT)/8_drt.odb: $(OUT)/7_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/scenes.tcl
+$(OUT)/8_drt.odb: $(OUT)/7_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/detail_route.tcl 2>&1 | tee $(LOGS)/8_drt.log
 
-$(OUT)/final.odb: $(OUT)/8_drt.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/scenes.tcl
+$(OUT)/final.odb: $(OUT)/8_drt.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/final.log
 	test -f $(OUT)/final.spef
 
@@ -141,6 +141,13 @@ layout-check:
 CHECK_DEF ?= $(OUT)/5_dpl.def
 check: $(CHECK_DEF)
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(CHECK_DEF)
+
+# supply feed points of the sign-off configuration and the bump table, from the routed top's M9 straps
+# FEED_CHECK=--check fails where the committed files differ from the layout.
+FEED_DEF ?= $(OUT)/final.def
+bump-feeds:
+	$(PYTHON) $(FLOW_DIR)/bump_feeds.py $(FEED_DEF) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --origin $(BUMP_ORIGIN) \
+		--toml $(ROOT_DIR)/signoff/$(LEVEL).toml --table $(ROOT_DIR)/doc/$(LEVEL)_bumps.csv $(FEED_CHECK)
 
 clean:
 	rm -rf $(OUT)

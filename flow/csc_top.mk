@@ -48,6 +48,16 @@ export PDN_M6_WIDTH = 0.288
 export PDN_PIN_LAYER = M6
 export PDN_M7_PITCH = 5.4
 export PDN_M7_SPINE_PITCH = 21.6
+export PDN_M8_PITCH = 10.0
+# Each 16 um bump pad lands on two M9 straps of its net.
+export PDN_M9_WIDTH = 2.0
+export PDN_M9_PITCH = 8.0
+export PDN_M9_OFFSET = 2.0
+
+# bumps: 16 um pads, 40 um a rail, VSS offset by half a pitch in x and y
+BUMP_PITCH = 40
+BUMP_PAD = 16
+BUMP_ORIGIN = 20 20
 
 # scan: chains 48 to 62 on clk, 63 on hclk
 export SCAN_CHAIN_PLAN = clk 15 hclk 1
@@ -64,7 +74,13 @@ export PICTURE_RESOLUTION = 0.25
 export SLOW_MACRO_LIBS = $(WORK_DIR)/csc_slice/csc_slice_slow.lib
 export FAST_MACRO_LIBS = $(WORK_DIR)/csc_slice/csc_slice_fast.lib
 
+# The top runs on 8 threads, pinned, so that its stages repeat exactly.
+export NUM_CORES = 8
+
 # clock tree and repair
+# The router's crosstalk repair buffered 45,215 nets into or over the slices at global route
+# (52,000 buffers in all), which no limit asks for, and pushed the re-route 3,210 tracks over capacity.
+export NOISE_CURES = 0
 # The spine stages keep their places when the regions go, so that each hop stays within a row pitch.
 export HELD_GROUPS = $(foreach row,$(STAGE_REGION_ROWS),row$(row)_stages)
 # The CPR inputs are timed from the mean clock arrival, with 5% derates on the tree and no pessimism removed,

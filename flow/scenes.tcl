@@ -38,6 +38,22 @@ proc load_scenes {name} {
     define_scene ${mode}_fast -mode $mode -liberty $fast
   }
   source $::env(SET_RC_TCL)
+  hook after_load
+}
+
+# Settings that OpenROAD's commands do not reach are made in a file of hooks that LAYOUT_HOOKS names, one
+# procedure hook_POINT for each point. Without the file, or without that procedure, a point does nothing.
+proc hook {point} {
+  if {![info exists ::env(LAYOUT_HOOKS)] || $::env(LAYOUT_HOOKS) eq ""} {
+    return
+  }
+  if {![llength [info procs ::hook_$point]]} {
+    source $::env(LAYOUT_HOOKS)
+  }
+  if {[llength [info procs ::hook_$point]]} {
+    puts "hook $point"
+    ::hook_$point
+  }
 }
 
 # the constraints again once wires are estimated, so that port budgets count from the tree's mean arrival

@@ -37,6 +37,11 @@ lef = "build/csc_slice/csc_slice.lef"
 gds = "build/csc_slice/final.gds"
 lib = { slow = "build/csc_slice/csc_slice_slow.lib", fast = "build/csc_slice/csc_slice_fast.lib", typical = "build/csc_slice/csc_slice_typical.lib" }
 
+# The block is fed from bumps on M9: every strap crossing under a pad of its net is a feed point.
+[power]
+# feed points begin: written by flow/bump_feeds.py, do not edit
+# feed points end
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
