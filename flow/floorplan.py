@@ -239,8 +239,14 @@ def top_plan(inventory, plan):
     channel = snap(setting("CHANNEL_WIDTH"), row)
     rows = ENGINES // 2
     width = snap_up(2 * (margin + slice_width) + spine, site)
-    row_pitch = snap_up(slice_height + channel, row)
-    height = snap_up(2 * strip + rows * row_pitch - (row_pitch - slice_height), row)
+
+    # The slice's pins lie on its own M4 and M6 tracks. The router reaches them only where the slice's origin
+    # stands on the common grid of those tracks, so the rows of slices keep to that grid.
+    pin_grid = math.lcm(*(round(TRACKS[layer][1] * 1000) for layer in ("M4", "M6"))) / 1000
+    row_base_y = snap_up(strip, pin_grid)
+    row_pitch = snap_up(slice_height + channel, pin_grid)
+    channel = row_pitch - slice_height
+    height = snap_up(row_base_y + (rows - 1) * row_pitch + slice_height + strip, row)
     spine_west = margin + slice_width
     spine_east = width - margin - slice_width
     print(f"floorplan: die {width:.3f} x {height:.3f} um, slice {slice_width:.3f} x {slice_height:.3f} um, "
@@ -251,7 +257,7 @@ def top_plan(inventory, plan):
     row_base = {}
     for index, macro in sorted(slices.items()):
         row_index, column = divmod(index, 2)
-        y = strip + row_index * row_pitch
+        y = row_base_y + row_index * row_pitch
         row_base[row_index] = y
         if column == 0:
             plan.macro(macro["name"], margin, y, "R0")
