@@ -37,7 +37,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place cts grt route final picture check layout-check abstract views view-session paths doc-picture bump-feeds clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture check layout-check abstract views view-session paths doc-picture routed-picture bump-feeds clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -124,6 +124,13 @@ doc-picture: $(OUT)/5_dpl.odb
 	mkdir -p $(dir $(DOC_PICTURE))
 	PICTURE_FILE=$(DOC_PICTURE) PICTURE_RESOLUTION=$(DOC_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 		$(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
+
+# the routed level, with its signal wires; the slice is drawn finer, being a quarter of the top's height
+ROUTED_PICTURE_RESOLUTION ?= $(if $(filter csc_slice,$(LEVEL)),0.2,0.5)
+routed-picture: $(OUT)/final.odb
+	mkdir -p $(ROOT_DIR)/doc/img
+	PICTURE_FILE=$(ROOT_DIR)/doc/img/$(LEVEL)_routed.png PICTURE_RESOLUTION=$(ROUTED_PICTURE_RESOLUTION) PICTURE_STAGE=final \
+		QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/routed_picture.log
 
 # worst paths of a stage, for reading
 REPORT_STAGE ?= 5_dpl

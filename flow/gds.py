@@ -103,7 +103,11 @@ def main():
     if missing:
         sys.exit(f"gds: no layout for {' '.join(sorted(missing))}")
 
-    output.write(args.gds_file)
+    # without the time stamps, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    output.write(args.gds_file, options)
     print(f"gds: {args.gds_file}, {sum(1 for _ in output.each_cell())} cells")
 
 

@@ -13,6 +13,7 @@ global_route -verbose -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
 estimate_parasitics -global_routing
 read_modes_after_tree
 estimate_parasitics -global_routing
+hook after_global_route
 puts "before repair"
 report_scenes
 
