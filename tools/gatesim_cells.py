@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""RVT stand-ins for the LVT and SLVT cells of placed netlists, with the physical-only cells left to the kit."""
+"""RVT stand-ins for the LVT and SLVT cells of placed and routed netlists, with the physical-only cells left to the kit."""
 
 import argparse
 import re
@@ -31,6 +31,13 @@ def main():
     for cell in sorted(used - physical):
         base, vt = cell.rsplit("_", 1)
         twin = f"{base}_R"
+        # fill and decap cells of the other Vts have no pins, as their RVT twins
+        if twin in physical:
+            lines.append(f"module {cell};")
+            lines.append("endmodule")
+            lines.append("")
+            wrappers += 1
+            continue
         ports = models.get(twin)
         if ports is None or any(direction is None for _, direction in ports):
             missing.append(cell)
