@@ -26,7 +26,8 @@ xcheck-rtl:
 
 xcheck-gates: $(XCHECK_NETLIST)
 	mkdir -p $(XCHECK_WORK)
-	python3 tools/xcheck_cells.py $(addprefix --model ,$(XCHECK_MODELS)) -o $(XCHECK_WORK)/cells_vt.v $(XCHECK_NETLIST)
-	$(XCHECK_RUN) -nospecify $(addprefix -v ,$(XCHECK_MODELS) $(XCHECK_WORK)/cells_vt.v) $(XCHECK_NETLIST) \
+	python3 tools/gatesim_cells.py $(addprefix --model ,$(XCHECK_MODELS)) --physical $(STDCELL)/empty.v \
+		-o $(XCHECK_WORK)/cells_vt.v $(XCHECK_NETLIST)
+	$(XCHECK_RUN) -nospecify $(addprefix -v ,$(XCHECK_MODELS) $(STDCELL)/empty.v $(XCHECK_WORK)/cells_vt.v) $(XCHECK_NETLIST) \
 		tests/reset_x_tb.sv > $(XCHECK_WORK)/gates.log 2>&1 || { tail -n 20 $(XCHECK_WORK)/gates.log; exit 1; }
 	grep "^PASS: " $(XCHECK_WORK)/gates.log
