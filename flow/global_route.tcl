@@ -20,6 +20,18 @@ report_scenes
 # repair on the routes
 global_route -start_incremental
 repair_design
+
+# The constraints hold the test ports constant in every mode, so the repair sees no slew on their nets. Sign-off
+# checks those slews all the same, so the ports in CASE_FREE_PORTS lose their case analysis for a second pass.
+if {[info exists ::env(CASE_FREE_PORTS)]} {
+  foreach mode $::scene_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(CASE_FREE_PORTS)]
+  }
+  repair_design
+  read_modes_after_tree
+  estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::env(PORT_BUFFER_CELL)]} {
