@@ -443,6 +443,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# AHB inputs that the slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave takes SEQ as NONSEQ and BUSY as IDLE, so only HTRANS[1] counts, and no register has a writable bit above 25"
+
 # Clock-domain crossings of the register handshake and the resets
 [[crossing]]
 scheme = "synchroniser"
