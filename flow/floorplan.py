@@ -269,6 +269,11 @@ def top_plan(inventory, plan):
     # them stay, so their taps and any repair buffer are legal.
     for x1, x2 in ((0, spine_west), (spine_east, width)):
         plan.blockage((x1, row_base[0], x2, row_base[rows - 1] + slice_height), soft=True)
+
+    # The rails on the die's south and north edges get no vias under the port pins, so cells there hung on
+    # 60 um of M1 and M2 rail and dropped 11% of the supply. The rows along those edges hold no logic.
+    plan.blockage((0, 0, width, row), soft=False)
+    plan.blockage((0, height - row, width, height), soft=False)
     plan.add()
 
     # Each top port is registered next to its pin, so the registers on the CPR
