@@ -37,9 +37,9 @@ class Plan:
     def add(self, line=""):
         self.lines.append(line)
 
-    def floorplan(self, width, height):
+    def floorplan(self, width, height, inset=0.0):
         self.add(f"initialize_floorplan -die_area {{0 0 {width:.3f} {height:.3f}}} "
-                 f"-core_area {{0 0 {width:.3f} {height:.3f}}} -site $::env(PLACE_SITE)")
+                 f"-core_area {{0 {inset:.3f} {width:.3f} {height - inset:.3f}}} -site $::env(PLACE_SITE)")
         self.add("source $::env(MAKE_TRACKS)")
         self.add()
 
@@ -251,7 +251,9 @@ def top_plan(inventory, plan):
     spine_east = width - margin - slice_width
     print(f"floorplan: die {width:.3f} x {height:.3f} um, slice {slice_width:.3f} x {slice_height:.3f} um, "
           f"spine {spine_east - spine_west:.3f} um, channels {row_pitch - slice_height:.3f} um")
-    plan.floorplan(width, height)
+    # The supply rails on the die's south and north edges got no vias under the port pins, so cells there hung
+    # on up to 60 um of M1 and M2 rail and dropped 11% of the supply. The rows stop one row short of both edges.
+    plan.floorplan(width, height, inset=row)
 
     # slices: west column R0, east column mirrored about the vertical axis
     row_base = {}
@@ -269,11 +271,6 @@ def top_plan(inventory, plan):
     # them stay, so their taps and any repair buffer are legal.
     for x1, x2 in ((0, spine_west), (spine_east, width)):
         plan.blockage((x1, row_base[0], x2, row_base[rows - 1] + slice_height), soft=True)
-
-    # The rails on the die's south and north edges get no vias under the port pins, so cells there hung on
-    # 60 um of M1 and M2 rail and dropped 11% of the supply. The rows along those edges hold no logic.
-    plan.blockage((0, 0, width, row), soft=False)
-    plan.blockage((0, height - row, width, height), soft=False)
     plan.add()
 
     # Each top port is registered next to its pin, so the registers on the CPR

@@ -84,8 +84,17 @@ module csc_trellis (
     near = difference <= limit || 12'(-difference) <= limit;
   endfunction
 
+`ifndef SYNTHESIS
+  // The path metrics have no reset and power up as anything, so the spread is checked only once a
+  // restart (bm_live low) has cleared them.
+  logic restarted = 1'b0;
+
+  always @(posedge clk)
+    if (!bm_live)
+      restarted <= 1'b1;
+
   always @(posedge clk) begin
-    if (bm_live)
+    if (bm_live && restarted)
       for (int pol = 0; pol < 2; pol++)
         for (int p = 0; p < 4; p++)
           for (int q = p + 1; q < 4; q++) begin
@@ -94,5 +103,6 @@ module csc_trellis (
               assert (near(candidate[pol][s][q] - candidate[pol][s][p], CANDIDATE_SPREAD_MAX));
           end
   end
+`endif
 
 endmodule
