@@ -87,8 +87,7 @@ export HELD_GROUPS = $(foreach row,$(STAGE_REGION_ROWS),row$(row)_stages)
 # so their window narrows as the tree grows. LVT buffers keep the tree about 80 ps shorter at SS than RVT.
 export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_L)
 export SETUP_SLACK_MARGIN = 10
-# The CPR inputs' hold at FF read 15 ps worse in flat timing on the sign-off parasitics than in the flow.
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10
 # The test enable's tree broke the slew limit at sign-off (404 ps against 320) while the flow saw none.
 export CASE_FREE_PORTS = scan_en test_mode
 
