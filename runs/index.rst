@@ -139,3 +139,63 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - 0
      - 3,003 um² of cells, 54.3%, 39.3 mW
      - `slice sign-off <2026-12-21-slice-signoff.rst>`_
+   * - top-route-2
+     - csc_top
+     - global route; detailed route stopped on slice pins off track
+     - −23.2 (global route)
+     - n/a
+     - −4.9
+     - 148 tracks on 148 edges, all with free tracks
+     - not routed
+     - not counted
+     - `top routing and sign-off <2026-12-21-top-signoff.rst>`_
+   * - top-route-3
+     - csc_top
+     - GDS; sign-off slack, electrical
+     - +13.2 (flow), sign-off slack pass
+     - 0
+     - +10.0 (flow)
+     - 406 tracks on 406 edges before detailed route
+     - 0 router markers
+     - 77,066 cells, 20,566 taps, 262,027 fill
+     - `top routing and sign-off <2026-12-21-top-signoff.rst>`_
+   * - top-route-4
+     - csc_top
+     - GDS; first whole sign-off run (stopped)
+     - +7.5 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 525 tracks on 521 edges before detailed route
+     - 0 router markers; deck not completed
+     - 76,672 cells, 20,566 taps, 262,662 fill
+     - `top routing and sign-off <2026-12-21-top-signoff.rst>`_
+   * - slice-signoff-4
+     - csc_slice
+     - whole sign-off run on the trellis assertion change, SIGNOFF PASS
+     - +44.6 (every mode)
+     - 0
+     - +10.1
+     - 2 tracks on 2 gcell edges after repair
+     - 0
+     - 3,003 um² of cells, 54.3%, 39.3 mW
+     - `slice sign-off <2026-12-21-slice-signoff.rst>`_
+   * - top-route-5
+     - csc_top
+     - GDS
+     - −23.0 (flow)
+     - −1,303 (flow)
+     - +20.2 (flow)
+     - 341 tracks on 339 edges before repair
+     - 0 router markers
+     - not judged
+     - `top routing and sign-off <2026-12-21-top-signoff.rst>`_
+   * - top-route-6
+     - csc_top
+     - GDS; sign-off checks in part (see record)
+     - +1.0 (flow)
+     - 0 (flow)
+     - +9.1 (flow)
+     - 432 tracks on 431 edges before detailed route, all with free tracks
+     - 0 router markers
+     - 73,897 cells, 20,554 taps, 261,456 fill
+     - `top routing and sign-off <2026-12-21-top-signoff.rst>`_

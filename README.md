@@ -8,14 +8,17 @@ before the FEC decoder, flags and counts each slip and reports it back to the ca
 memory BIST controller for the 80 SRAMs. The design is described in `doc/specification.rst`, its ports and
 registers in `doc/interface.rst`, and the review of its plan in `doc/design_review.rst`.
 
-<img src="doc/img/csc_slice_placed.png" width="140" alt="placed csc_slice"> The placed slice: eight
-delay-buffer SRAMs on the west edge, the two survivor SRAMs at mid-height, every pin on the spine-facing east
-edge. The placed top is in `doc/img/csc_top_placed.png`.
+<img src="doc/img/csc_slice_routed.png" width="120" alt="routed csc_slice"> <img src="doc/img/csc_top_routed.png" width="120" alt="routed csc_top">
+The routed slice (eight delay-buffer SRAMs on the west edge, the two survivor SRAMs at mid-height, every pin on
+the spine-facing east edge) and the routed top (eight slices around the spine, the CPR strip at the south
+edge and the FEC strip at the north edge). The placed levels are in `doc/img/*_placed.png`.
 
-**The design is not signed off.** The slice passes the whole sign-off run (`SIGNOFF PASS csc_slice`, runs
-record *Slice routing and sign-off*). The top has its clock tree and stops at global route, 75 ps short and over
-capacity after repair (runs record *Top clock tree and global route*); its routing, GDS and sign-off run have
-not been made yet.
+**The design is not signed off.** The slice passes the whole sign-off run (`SIGNOFF PASS csc_slice`). The top
+is routed with no router violation and has a GDS with the slices' GDS merged in. Its first whole sign-off run
+was stopped after 24 of its checks had reported: 18 passed, among them setup and hold in every mode at both
+corners, 3 did not apply and 3 failed (IR drop, gate-level bench, unread inputs). The fixes of all three are in the flow and the RTL,
+but no whole run has judged them, and the top's DRC (about six hours at this level) has not completed.
+The runs record *Top routing and sign-off* gives the details.
 
 ## Targets and results
 
@@ -25,39 +28,59 @@ not been made yet.
 | CPR port to FEC port | at most 272 cycles | 263 on every engine | bench `test=workload` |
 | feedback round trip | equal on every engine | 266 on every engine | bench `test=acquire` vectors |
 | BIST of all 80 macros | at most 6,000 core cycles | 5,153 | bench `test=bist` |
-| sign-off, csc_slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-signoff-3 |
-| core clock, routed slice, every mode | 1.0 GHz at SS, hold at FF | setup +44.6 ps, hold +10.1 ps (extracted) | slice-signoff-3 |
-| static IR drop in the slice | at most 1% | 0.43% | slice-signoff-3 |
-| slice power on the workload | (estimate) | 39.3 mW, each 128x64 SRAM at the assumed 3 mW | slice-signoff-3 |
-| core clock at SS, placed top | 1.0 GHz, WNS ≥ 0 at sign-off | WNS −47.3 ps, TNS −54 ps (placement estimate) | top-place-14 |
-| slice utilization | 54% | 54.3% routed | slice-signoff-3 |
-| channels between slices | at most 12 um | 5.94 um | top-place-14 |
+| sign-off, csc_slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-4 |
+| sign-off, csc_top | SIGNOFF PASS | not reached: 18 checks passed, 3 failed, DRC and 9 more not completed | top-signoff-1 |
+| core clock, routed slice, every mode | 1.0 GHz at SS, hold at FF | setup +44.6 ps, hold +10.1 ps (extracted) | slice-signoff-4 |
+| core clock, routed top, every mode | 1.0 GHz at SS, hold at FF | setup +7.5 ps, hold +10.6 ps (extracted, slices by their views) | top-signoff-1 |
+| flat timing, both levels extracted | setup and hold met | setup +14.8 ps at SS, hold −2.0 ps at FF on 14 CPR inputs | flat routed_2 on top-route-4 |
+| static IR drop in the slice | at most 1% | 0.43% | slice-signoff-4 |
+| static IR drop at the top, bump feed points | at most 2% | 11.0% VDD, 10.2% VSS at the edge rows; elsewhere at most 1.49% VDD, 1.67% VSS | top-signoff-1 |
+| power on the workload | (estimate 400 to 450 mW) | 381 mW: top 66.4 mW, each slice 39.3 mW with each 128x64 SRAM at the assumed 3 mW | top-signoff-1 |
+| slice utilization | 54% | 54.3% routed | slice-signoff-4 |
+| channels between slices | at most 12 um | 5.958 um | top-route-4 |
 | SLVT share | at most 25% a level | slice 4.5%, top 1.4% placed | slice-place-1, top-place-14 |
-| scan chains | at most 1,000 flops | slice 6 chains of 704 to 706, top 15 of 865 to 866 (clk) and 1 of 92 (hclk) | slice-place-1, top-place-14 |
-| synthesized cells | slice about 24,000, top about 14,000 (plan) | slice 16,461, top 31,901 | first synthesis |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | bench-mutants-2 |
+| scan chains | at most 1,000 flops | slice 6 chains of 705 or 706, top 15 of 901 or 902 (clk) and 1 of 92 (hclk) | top-route-4 |
+| synthesized cells | slice about 24,000, top about 14,000 (plan) | slice 16,461, top 31,909 | first synthesis |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | bench-mutants-2, CI |
 | coverage | 90% of lines and branches | top 99.4% and 98.6%, slice 100% and 100% | sign-off coverage check, both levels |
-| clock-domain crossings | every crossing listed and of its scheme | 10 of 10 items pass on the placed top | `signoff run signoff/csc_top.toml --only crossings -D stage=5_dpl` |
-| equivalence, placed slice netlist to RTL | proved | proved (29 s) | CI, `make equiv-ci` |
-| four-state reset check | no unknown control output after reset | passes on RTL and on the slice netlist | CI, `make xcheck-ci` |
-| scan shift through every chain | every chain shifts | slice, top and assembled top pass (47,483 flops) | `make gatesim` on the placed netlists |
-| gate-level BIST, assembled top | within 6,000 core cycles | 5,153, and a stuck bit is logged where it was put | `make gatesim` on the placed netlists |
-| top: hold, IR drop, DRC, LVS; flat timing with parasitics | see the specification | not run yet | |
+| clock-domain crossings | every crossing listed and of its scheme | 10 of 10 items pass on the routed top | top-signoff-1 |
+| equivalence | proved | routed top to its synthesis and to the RTL, routed slice to the RTL (sign-off); placed slice to the RTL in CI | top-signoff-1, slice-signoff-4, CI |
+| LVS and routing | clean | both levels pass (the slice's GDS traced to its pins at the top) | top-signoff-1, slice-signoff-4 |
+| four-state reset check | no unknown control output after reset | passes on the RTL and the synthesized slice; the routed slice has `scan_out` unknown for 270 cycles | CI, `make xcheck` |
+| scan shift through every chain | every chain shifts | slice, top and assembled top pass on the routed netlists (47,483 flops) | `make gatesim` on top-route-4 |
+| gate-level BIST, assembled top | within 6,000 core cycles | 5,153, and a stuck bit is logged where it was put | `make gatesim` on top-route-4 |
 
-Figures without a sign-off run behind them are the flow's own estimates at the slow corner with ideal clocks.
-The SRAM timing comes from the kit's typical-only fakeram views, so every SRAM path figure is an estimate.
+Figures named by a sign-off run come from the sign-off command with its own extraction, over every mode at
+SS and FF. The SRAM timing comes from the kit's typical-only fakeram views, so every SRAM path figure is an
+estimate. The runs are listed in `runs/index.rst`.
 
 ## RTL freeze
 
 The RTL is frozen at commit 233d0cf ("Register the slip events and slice resets in each spine row"). Every
 RTL change after it names its reason (a report, a review finding or a failing test), and coverage runs in CI
-from here on.
+from here on. Changes since the freeze:
+
+- `csc_trellis.sv`: the spread assertion waits for the first restart, because the path metrics have no reset
+  and the top's gate-level sign-off runs failed it at the first clock edge from a random start (failing test).
+  The assertion is left out of synthesis, and the slice's synthesized netlist is the same file as before.
 
 ## What is open
 
-- The top's detailed routing, extraction and GDS, then its full `signoff run` and flat timing with the
-  extracted parasitics of both levels. Global route leaves the clock spread at 168 ps and adds 52,000 buffers
-  on nets into or over the slices, which overflow the re-route.
+- The top's sign-off. Its first whole run (top-signoff-1, on layout top-route-4) failed `ir` (11.0% on VDD and
+  10.2% on VSS against 2%, in the rows on the die's south and north edges, whose rails had no vias under the
+  port pins), `gatesim` (0 of 24 runs, the trellis assertion above) and `structure` (seven AHB inputs that the
+  slave never reads). The core now stops one row inside both edges, the assertion waits for a restart and the
+  inputs are listed under `[[allow]]`, but no whole run has judged these yet (`signoff/pending`). The run was
+  stopped before `drc`, `clocks`, `sdc`, `constrained`, `exceptions`, `mutants`, `levels`, `goals` and
+  `record` had finished; the top's DRC had judged 84 of its 357 windows in 80 minutes.
+- Flat timing misses hold at FF by up to 2.0 ps on 14 CPR capture registers (TNS −10.7 ps), and 1,849 of them
+  hold less than 10 ps. The CPR inputs' window is narrow: the south strip's clock comes about 70 ps before the
+  mean arrival at SS and 60 ps after it at FF, because its branch of the tree carries more wire and less cell
+  delay than the rest. One more hold buffer would cost 28 ps of the 23 to 54 ps of setup that these paths
+  keep at SS, so the fix lies in the tree, which has not been made.
+- The four-state reset check on the routed slice netlist fails on `scan_out`, unknown in 270 of its 5,001
+  checks (core cycles 20 to 289 after reset), because the chains end on flops without a reset. The interface
+  defines `scan_out` in shift mode only; the check stays as written.
 - Two surviving mutants that no test can see at the specified clocks (runs/2026-12-21-mutants.rst).
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
   corner; the collar paths inside the slices are covered only by the slice's own bist-mode timing.
@@ -69,7 +92,11 @@ sign-off command's bench and mutant checks on both levels, both syntheses, the s
 placement with its layout and floorplan checks, equivalence of the placed slice netlist, the early sign-off of
 both levels, the four-state reset check and the scan shift through the slice's chains. It takes about 25
 minutes. Other targets: `make vectors` (regenerates tests/cases from the
-model), `make synth`, `make slice-place`, `make top-place`.
+model), `make synth`, `make slice-place`, `make top-place`, `make slice-final`, `make top-final`, and `make signoff`,
+which rebuilds both levels to GDS and runs the sign-off command on each and our own checks (flat timing, scan
+shift and BIST on the routed netlists, the four-state check); at the top the sign-off run alone takes hours.
+`make -f flow/Makefile LEVEL=csc_top bump-feeds` writes the top's supply feed points into its sign-off
+configuration and `doc/csc_top_bumps.csv` from the routed layout.
 
 `build/` is where every result goes; it is not committed.
 
