@@ -115,7 +115,10 @@ records of the layout flow, where the table says which have been made.
        2.3 W/mm².
      - medium
      - Every M9 strap crossing under a bump pad is a feed point.
-     - run record of the first top-level power analysis, not yet run
+     - top-signoff-1 (runs record *Top routing and sign-off*), with the 390
+       feed points of ``doc/csc_top_bumps.csv``: 1.49% on VDD and 1.67% on
+       VSS away from the die's south and north edges, 11.0% at the edge rows,
+       whose fix has not been judged yet
    * - R12
      - BIST returned only the lowest failing macro of a slice, so a fault
        shared by ten macros logged as one and the count read a tenth of the

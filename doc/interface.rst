@@ -425,6 +425,22 @@ reset is low.
 is asserted asynchronously, so a low pulse of one hclk cycle is enough.
 
 
+Supply and bumps
+================
+
+The block has one supply, VDD at 0.7 V, and ground VSS, both fed from bumps on M9. The bumps of each rail
+stand on a 40 um grid, with the first VDD bump at (20, 20) um from the block's origin and every VSS bump
+offset by (20, 20) um, so each 16 um pad lies wholly on the block. The top's M9 straps are 2 um wide on an
+8 um pitch a net and run north to south over the whole block, so every pad covers two straps of its own net.
+Each such crossing is a feed point of the IR analysis, which gives 100 VDD bumps with 200 feed points and 95
+VSS bumps with 190. ``doc/csc_top_bumps.csv`` lists every bump with its feed points. It is written by
+``make -f flow/Makefile LEVEL=csc_top bump-feeds`` from the routed layout, together with the feed points of the
+top's sign-off configuration, and ``FEED_CHECK=--check`` fails where the two no longer match the layout.
+
+The 3% static drop of a rail is shared as 1% inside the slice and 2% at the top. The analysed power is 381 mW
+on the workload (runs record *Top routing and sign-off*). Each 128x64 SRAM counts at the assumed 3 mW, its
+Liberty figure plus 0.16 mW, and each 256x32 at its Liberty figure, which lies above the assumed 2 mW.
+
 Register map
 ============
 

@@ -124,6 +124,11 @@ In flat timing the input delay counts from the register nearest the mean arrival
 slices' included, where the top's own sign-off takes the top's registers alone. The top-route-3 layout gave
 +19.1 ps of setup at SS and −3.1 ps of hold at FF on one endpoint in the same run.
 
+The feed points come from ``flow/bump_feeds.py``, which was seen to fail on three bad inputs: a copy of the
+routed DEF without M9 straps (no M9 straps on VDD), a copy of the bump table with one bump's row changed
+(``--check``: the feed points differ from the layout's straps), and pads of 4 um, under which the first VDD
+bump covers no strap of its net.
+
 The gate-level runs of our own (``make gatesim`` on the routed netlists of top-route-4) pass: scan shift
 through every chain of the slice, the top and the assembled top, and BIST in 5,153 core cycles with and
 without a stuck bit.
