@@ -152,6 +152,11 @@ Layouts after the sign-off run
      - setup −1.6 ps, hold +0.7 ps, 432 tracks over on 431 edges (all with free tracks)
      - setup +1.0 ps, hold +9.1 ps; no router marker; 73,897 cells, 20,554 taps, 261,456 fill
 
+Flat timing on top-route-6 (``routed_3``, on the sign-off parasitics of the partial run below) turns the
+miss round: setup −1.6 ps at SS on 12 CPR capture registers (TNS −8.5 ps), hold +6.0 ps at FF, every other
+path met. The capture register of the worst path is clocked at 500.5 ps at SS against 581.0 ps at the
+reference register, and its input passes six hold buffers.
+
 The 25 ps hold margin had not bought the CPR inputs any hold in flat timing, and in top-route-5 it cost the
 setup repair, so it was dropped again. top-route-6 is what the committed flow builds. No whole sign-off run has judged it;
 the checks that were run on it are below.

@@ -32,13 +32,13 @@ The runs record *Top routing and sign-off* gives the details.
 | sign-off, csc_top | SIGNOFF PASS | not reached: 18 checks passed, 3 failed, DRC and 9 more not completed | top-signoff-1 |
 | core clock, routed slice, every mode | 1.0 GHz at SS, hold at FF | setup +44.6 ps, hold +10.1 ps (extracted) | slice-signoff-4 |
 | core clock, routed top, every mode | 1.0 GHz at SS, hold at FF | setup +7.5 ps, hold +10.6 ps (extracted, slices by their views) | top-signoff-1 |
-| flat timing, both levels extracted | setup and hold met | setup +14.8 ps at SS, hold −2.0 ps at FF on 14 CPR inputs | flat routed_2 on top-route-4 |
+| flat timing, both levels extracted | setup and hold met | top-route-6: setup −1.6 ps at SS on 12 CPR inputs (TNS −8.5 ps), hold +6.0 ps at FF; top-route-4: setup +14.8 ps, hold −2.0 ps on 14 CPR inputs | flat routed_3, routed_2 |
 | static IR drop in the slice | at most 1% | 0.43% | slice-signoff-4 |
 | static IR drop at the top, bump feed points | at most 2% | 11.0% VDD, 10.2% VSS at the edge rows; elsewhere at most 1.49% VDD, 1.67% VSS | top-signoff-1 |
 | power on the workload | (estimate 400 to 450 mW) | 381 mW: top 66.4 mW, each slice 39.3 mW with each 128x64 SRAM at the assumed 3 mW | top-signoff-1 |
 | slice utilization | 54% | 54.3% routed | slice-signoff-4 |
 | channels between slices | at most 12 um | 5.958 um | top-route-4 |
-| SLVT share | at most 25% a level | slice 4.5%, top 1.4% placed | slice-place-1, top-place-14 |
+| SLVT share | at most 25% a level | slice 3.8% of 19,169 cells, top 7.6% of 73,897, routed | slice-signoff-4, top-route-6 |
 | scan chains | at most 1,000 flops | slice 6 chains of 705 or 706, top 15 of 901 or 902 (clk) and 1 of 92 (hclk) | top-route-4 |
 | synthesized cells | slice about 24,000, top about 14,000 (plan) | slice 16,461, top 31,909 | first synthesis |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | bench-mutants-2, CI |
@@ -73,11 +73,13 @@ from here on. Changes since the freeze:
   inputs are listed under `[[allow]]`, but no whole run has judged these yet (`signoff/pending`). The run was
   stopped before `drc`, `clocks`, `sdc`, `constrained`, `exceptions`, `mutants`, `levels`, `goals` and
   `record` had finished; the top's DRC had judged 84 of its 357 windows in 80 minutes.
-- Flat timing misses hold at FF by up to 2.0 ps on 14 CPR capture registers (TNS −10.7 ps), and 1,849 of them
-  hold less than 10 ps. The CPR inputs' window is narrow: the south strip's clock comes about 70 ps before the
-  mean arrival at SS and 60 ps after it at FF, because its branch of the tree carries more wire and less cell
-  delay than the rest. One more hold buffer would cost 28 ps of the 23 to 54 ps of setup that these paths
-  keep at SS, so the fix lies in the tree, which has not been made.
+- Flat timing misses the CPR inputs' window by a few picoseconds. On the committed layout (top-route-6) setup
+  fails by up to 1.6 ps at SS on 12 CPR capture registers (TNS −8.5 ps) while hold keeps +6.0 ps at FF; on
+  top-route-4 hold failed by up to 2.0 ps at FF on 14 of them while setup kept +14.8 ps, and 1,849 held
+  less than 10 ps. The south strip's clock comes about 70 to 80 ps before the mean arrival at SS and about
+  60 ps after it at FF, because its branch of the tree carries more wire and less cell delay than the rest,
+  so the window left to the hold buffers is only some 30 to 45 ps wide. The fix lies in the tree, which has
+  not been made.
 - The four-state reset check on the routed slice netlist fails on `scan_out`, unknown in 270 of its 5,001
   checks (core cycles 20 to 289 after reset), because the chains end on flops without a reset. The interface
   defines `scan_out` in shift mode only; the check stays as written.
