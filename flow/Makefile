@@ -37,7 +37,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place cts grt route final picture check layout-check abstract views view-session paths doc-picture routed-picture bump-feeds clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture eco check layout-check abstract views view-session paths doc-picture routed-picture bump-feeds clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -47,6 +47,7 @@ abstract: $(OUT)/$(LEVEL).lef
 cts: $(OUT)/6_cts.odb
 grt: $(OUT)/7_grt.odb
 route: $(OUT)/8_drt.odb
+eco: $(OUT)/9_eco.odb
 final: $(OUT)/final.odb $(OUT)/final.gds
 
 # Changing to another netlist or SDC starts the level again, even where the new file is older.
@@ -82,7 +83,14 @@ $(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/scen
 $(OUT)/8_drt.odb: $(OUT)/7_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/detail_route.tcl 2>&1 | tee $(LOGS)/8_drt.log
 
-$(OUT)/final.odb: $(OUT)/8_drt.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
+# Threshold swaps on the routed database, for a level that sets FINAL_SOURCE = 9_eco and lists the register
+# inputs in ECO_PIN_FILE
+export ECO_SWAPS ?= 2
+$(OUT)/9_eco.odb: $(OUT)/8_drt.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS) $(ECO_PIN_FILE)
+	$(RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+
+export FINAL_SOURCE ?= 8_drt
+$(OUT)/final.odb: $(OUT)/$(FINAL_SOURCE).odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/final.log
 	test -f $(OUT)/final.spef
 

@@ -91,5 +91,9 @@ export HOLD_SLACK_MARGIN = 10
 # The test enable's tree broke the slew limit at sign-off (404 ps against 320) while the flow saw none.
 export CASE_FREE_PORTS = scan_en test_mode
 
+# The last setup misses on the CPR inputs are mended on the routed database by threshold swaps.
+export FINAL_SOURCE = 9_eco
+export ECO_PIN_FILE = $(FLOW_DIR)/csc_top_eco.txt
+
 # GDS: each slice's own layout
 export BLOCK_GDS_FILES = $(WORK_DIR)/csc_slice/final.gds

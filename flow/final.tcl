@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/scenes.tcl
-load_scenes 8_drt
+# the routed database, or its repair (FINAL_SOURCE = 9_eco)
+load_scenes [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "8_drt"}]
 
 # router's check on the whole block
 drt::check_drc -output_file $::env(RESULTS_DIR)/final_drc.rpt
