@@ -152,11 +152,58 @@ Layouts after the sign-off run
      - setup −1.6 ps, hold +0.7 ps, 432 tracks over on 431 edges (all with free tracks)
      - setup +1.0 ps, hold +9.1 ps; no router marker; 73,897 cells, 20,554 taps, 261,456 fill
 
-Flat timing on top-route-6 (``routed_3``, on the sign-off parasitics of the partial run below) turns the
-miss round: setup −1.6 ps at SS on 12 CPR capture registers (TNS −8.5 ps), hold +6.0 ps at FF, every other
-path met. The capture register of the worst path is clocked at 500.5 ps at SS against 581.0 ps at the
-reference register, and its input passes six hold buffers.
+Flat timing on top-route-6 (``routed_3``, on the sign-off parasitics of top-signoff-2) turned the miss round:
+setup −1.6 ps at SS on 12 CPR capture registers (TNS −8.5 ps), hold +6.0 ps at FF, every other path met. The
+capture register of the worst path is clocked at 500.5 ps at SS against 581.0 ps at the reference register,
+and its input passes six hold buffers.
 
-The 25 ps hold margin had not bought the CPR inputs any hold in flat timing, and in top-route-5 it cost the
-setup repair, so it was dropped again. top-route-6 is what the committed flow builds. No whole sign-off run has judged it;
-the checks that were run on it are below.
+The 25 ps hold margin of top-route-5 had not bought the CPR inputs any hold in flat timing, and it cost the
+setup repair there, so it was dropped again.
+
+Checks on top-route-6 and the threshold swaps
+---------------------------------------------
+
+top-signoff-2 ran chosen checks on top-route-6 (``--only structure,slack,electrical,clocks,power,ir,gatesim,
+levels``, -j 4):
+
+=========== ========= ==============================================================================
+check       verdict   figures
+=========== ========= ==============================================================================
+ir          pass      VDD 1.53% (10.7 mV), VSS 1.66% (11.6 mV), limit 2%; the pending row was stale
+gatesim     pass      all 24 runs on the synthesized and the final netlist; the pending row was stale
+power       pass      4 items
+electrical  pass      19 items
+structure   pass      7 items, the 7 listed inputs
+slack       fail      setup −0.4 ps at SS on ``cpr_phase[17]`` to ``u_south.capture[273]``, 2 of 30,121
+                      endpoints, TNS −0.46 ps; hold met
+=========== ========= ==============================================================================
+
+``clocks`` and ``levels`` had not reported when this record was written.
+
+The last misses were mended on the routed database by a scripted stage, ``flow/eco.tcl`` (9_eco), which the
+final stage now reads. For each register input in ``flow/csc_top_eco.txt`` (the two above and the twelve that
+flat timing failed) it turns the two hold buffers nearest the register from RVT to SLVT, 20 cells in all.
+Both flavours share footprint and pins, so no wire changes; the final stage extracts again and writes a new
+GDS. In flat timing these registers kept 26 ps of hold or more at FF, which the swaps can spend. A list with a
+pin that does not exist stops the stage (``eco: no pin u_south.capture[9999]$_DFF_P_/D``).
+
+top-signoff-3 ran chosen checks on the swapped layout (``--only slack,electrical,structure,equiv,routing,lvs,
+levels``, -j 4):
+
+=========== ========= ==============================================================================
+check       verdict   figures
+=========== ========= ==============================================================================
+slack       pass      63 items; setup +1.4 ps at SS and hold +6.0 ps at FF in func and bist, shift
+                      +4,580 ps and +6.0 ps
+electrical  pass      19 items
+structure   pass      7 items
+equiv       pass      6 items
+lvs         pass      7 items
+=========== ========= ==============================================================================
+
+Flat timing on the swapped layout (``routed_4``) meets every mode: setup +0.1 ps at SS in func and bist, hold
++6.0 ps at FF, shift +4,572.6 ps and +30.5 ps. The swapped layout holds 73,897 standard cells, 5,609 of them
+SLVT (7.6%).
+
+Not judged on the committed layout: the whole run, ``drc``, ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``mutants``, ``levels``, ``goals`` and ``record``, and ir, power and gatesim after the swaps.

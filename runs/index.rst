@@ -199,3 +199,23 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - 0 router markers
      - 73,897 cells, 20,554 taps, 261,456 fill
      - `top routing and sign-off <2026-12-21-top-signoff.rst>`_
+   * - top-signoff-2
+     - csc_top
+     - chosen sign-off checks on top-route-6
+     - −0.4 (sign-off)
+     - −0.46
+     - met
+     - n/a
+     - not run
+     - IR 1.53% / 1.66%
+     - `top routing and sign-off <2026-12-21-top-signoff.rst>`_
+   * - top-signoff-3
+     - csc_top
+     - chosen sign-off checks on top-route-6 with 20 threshold swaps (9_eco)
+     - +1.4 (sign-off); +0.1 flat
+     - 0
+     - +6.0 (sign-off and flat)
+     - n/a
+     - not run
+     - 73,897 cells, SLVT 7.6%
+     - `top routing and sign-off <2026-12-21-top-signoff.rst>`_

@@ -15,10 +15,13 @@ edge and the FEC strip at the north edge). The placed levels are in `doc/img/*_p
 
 **The design is not signed off.** The slice passes the whole sign-off run (`SIGNOFF PASS csc_slice`). The top
 is routed with no router violation and has a GDS with the slices' GDS merged in. Its first whole sign-off run
-was stopped after 24 of its checks had reported: 18 passed, among them setup and hold in every mode at both
-corners, 3 did not apply and 3 failed (IR drop, gate-level bench, unread inputs). The fixes of all three are in the flow and the RTL,
-but no whole run has judged them, and the top's DRC (about six hours at this level) has not completed.
-The runs record *Top routing and sign-off* gives the details.
+(top-signoff-1, on layout top-route-4) was stopped after 24 of its checks had reported: 18 passed, among them
+setup and hold in every mode at both corners, 3 did not apply and 3 failed (IR drop, gate-level bench, unread
+inputs). All three are fixed. On the layout that the committed flow builds (top-route-6 with 20 threshold
+swaps) every check that has been run passes: slack, electrical, structure, equiv and lvs on that layout
+(top-signoff-3), and ir, power and gatesim on the same layout before the swaps (top-signoff-2). No whole run has
+judged it, and the top's DRC (about six hours at this level) has not completed. Flat timing across both levels
+meets every mode, with 0.1 ps of setup to spare. The runs record *Top routing and sign-off* gives the details.
 
 ## Targets and results
 
@@ -29,13 +32,13 @@ The runs record *Top routing and sign-off* gives the details.
 | feedback round trip | equal on every engine | 266 on every engine | bench `test=acquire` vectors |
 | BIST of all 80 macros | at most 6,000 core cycles | 5,153 | bench `test=bist` |
 | sign-off, csc_slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-4 |
-| sign-off, csc_top | SIGNOFF PASS | not reached: 18 checks passed, 3 failed, DRC and 9 more not completed | top-signoff-1 |
+| sign-off, csc_top | SIGNOFF PASS | not reached: no whole run on the committed layout; DRC not completed | top-signoff-1 to 3 |
 | core clock, routed slice, every mode | 1.0 GHz at SS, hold at FF | setup +44.6 ps, hold +10.1 ps (extracted) | slice-signoff-4 |
-| core clock, routed top, every mode | 1.0 GHz at SS, hold at FF | setup +7.5 ps, hold +10.6 ps (extracted, slices by their views) | top-signoff-1 |
-| flat timing, both levels extracted | setup and hold met | top-route-6: setup −1.6 ps at SS on 12 CPR inputs (TNS −8.5 ps), hold +6.0 ps at FF; top-route-4: setup +14.8 ps, hold −2.0 ps on 14 CPR inputs | flat routed_3, routed_2 |
+| core clock, routed top, every mode | 1.0 GHz at SS, hold at FF | setup +1.4 ps, hold +6.0 ps (extracted, slices by their views) | top-signoff-3 |
+| flat timing, both levels extracted | setup and hold met | setup +0.1 ps at SS, hold +6.0 ps at FF, every mode met | flat routed_4 on top-route-6 |
 | static IR drop in the slice | at most 1% | 0.43% | slice-signoff-4 |
-| static IR drop at the top, bump feed points | at most 2% | 11.0% VDD, 10.2% VSS at the edge rows; elsewhere at most 1.49% VDD, 1.67% VSS | top-signoff-1 |
-| power on the workload | (estimate 400 to 450 mW) | 381 mW: top 66.4 mW, each slice 39.3 mW with each 128x64 SRAM at the assumed 3 mW | top-signoff-1 |
+| static IR drop at the top, bump feed points | at most 2% | 1.53% VDD, 1.66% VSS (top-route-6 before the swaps); 11.0% and 10.2% at the edge rows of top-route-4 | top-signoff-2, top-signoff-1 |
+| power on the workload | (estimate 400 to 450 mW) | 381 mW on top-route-4: top 66.4 mW, each slice 39.3 mW with each 128x64 SRAM at the assumed 3 mW | top-signoff-1 |
 | slice utilization | 54% | 54.3% routed | slice-signoff-4 |
 | channels between slices | at most 12 um | 5.958 um | top-route-4 |
 | SLVT share | at most 25% a level | slice 3.8% of 19,169 cells, top 7.6% of 73,897, routed | slice-signoff-4, top-route-6 |
@@ -66,20 +69,15 @@ from here on. Changes since the freeze:
 
 ## What is open
 
-- The top's sign-off. Its first whole run (top-signoff-1, on layout top-route-4) failed `ir` (11.0% on VDD and
-  10.2% on VSS against 2%, in the rows on the die's south and north edges, whose rails had no vias under the
-  port pins), `gatesim` (0 of 24 runs, the trellis assertion above) and `structure` (seven AHB inputs that the
-  slave never reads). The core now stops one row inside both edges, the assertion waits for a restart and the
-  inputs are listed under `[[allow]]`, but no whole run has judged these yet (`signoff/pending`). The run was
-  stopped before `drc`, `clocks`, `sdc`, `constrained`, `exceptions`, `mutants`, `levels`, `goals` and
-  `record` had finished; the top's DRC had judged 84 of its 357 windows in 80 minutes.
-- Flat timing misses the CPR inputs' window by a few picoseconds. On the committed layout (top-route-6) setup
-  fails by up to 1.6 ps at SS on 12 CPR capture registers (TNS −8.5 ps) while hold keeps +6.0 ps at FF; on
-  top-route-4 hold failed by up to 2.0 ps at FF on 14 of them while setup kept +14.8 ps, and 1,849 held
-  less than 10 ps. The south strip's clock comes about 70 to 80 ps before the mean arrival at SS and about
-  60 ps after it at FF, because its branch of the tree carries more wire and less cell delay than the rest,
-  so the window left to the hold buffers is only some 30 to 45 ps wide. The fix lies in the tree, which has
-  not been made.
+- The top's whole sign-off run on the committed layout, with its DRC (`signoff/pending`). Of the first whole
+  run's checks, `drc`, `clocks`, `sdc`, `constrained`, `exceptions`, `mutants`, `levels`, `goals` and `record`
+  had not finished when it was stopped; the DRC had judged 84 of its 357 windows in 80 minutes. CI runs
+  `sdc`, `constrained` and `exceptions` on the synthesized top and the top's `mutants` on every commit.
+- The CPR inputs' window is narrow. The south strip's clock comes about 70 to 80 ps before the mean arrival
+  at SS and about 60 ps after it at FF, because its branch of the tree carries more wire and less cell delay
+  than the rest, so the hold buffers on those inputs have some 30 to 45 ps to work in. The committed layout
+  meets setup by 1.4 ps in the top's sign-off and by 0.1 ps in flat timing, after 20 threshold swaps on the
+  routed database. Rebalancing that branch has not been done.
 - The four-state reset check on the routed slice netlist fails on `scan_out`, unknown in 270 of its 5,001
   checks (core cycles 20 to 289 after reset), because the chains end on flops without a reset. The interface
   defines `scan_out` in shift mode only; the check stays as written.
