@@ -18,8 +18,8 @@ is routed with no router violation and has a GDS with the slices' GDS merged in.
 (top-signoff-1, on layout top-route-4) was stopped after 24 of its checks had reported: 18 passed, among them
 setup and hold in every mode at both corners, 3 did not apply and 3 failed (IR drop, gate-level bench, unread
 inputs). All three are fixed. On the layout that the committed flow builds (top-route-6 with 20 threshold
-swaps) every check that has been run passes: slack, electrical, structure, equiv and lvs on that layout
-(top-signoff-3), and ir, power and gatesim on the same layout before the swaps (top-signoff-2). No whole run has
+swaps) every check that has been run passes: slack, electrical, structure, equiv, routing, lvs and levels on
+that layout (top-signoff-3), and ir, power and gatesim on the same layout before the swaps (top-signoff-2). No whole run has
 judged it, and the top's DRC (about six hours at this level) has not completed. Flat timing across both levels
 meets every mode, with 0.1 ps of setup to spare. The runs record *Top routing and sign-off* gives the details.
 
