@@ -90,7 +90,7 @@ from here on. Changes since the freeze:
 The test command is `make test` (CI calls it through `.ci/run`). It runs the reference model's tests, the
 sign-off command's bench and mutant checks on both levels, both syntheses, the slice's flow to detailed
 placement with its layout and floorplan checks, equivalence of the placed slice netlist, the early sign-off of
-both levels, the four-state reset check and the scan shift through the slice's chains. It takes about 25
+both levels, the four-state reset check and the scan shift through the slice's chains. It takes about 20
 minutes. Other targets: `make vectors` (regenerates tests/cases from the
 model), `make synth`, `make slice-place`, `make top-place`, `make slice-final`, `make top-final`, and `make signoff`,
 which rebuilds both levels to GDS and runs the sign-off command on each and our own checks (flat timing, scan
