@@ -93,6 +93,7 @@ signoff: slice-final top-final
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) gatesim GATESIM_SLICE=$(SLICE)/final.v GATESIM_TOP=$(TOP)/final.v || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(SLICE)/final.v || status=1; \
+	$(MAKE) xcheck-gates XCHECK_NETLIST="$(TOP)/final.v $(SLICE)/final.v" XCHECK_NAME=assembled || status=1; \
 	exit $$status
 
 clean:
