@@ -219,3 +219,13 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - not run
      - 73,897 cells, SLVT 7.6%
      - `top routing and sign-off <2026-12-21-top-signoff.rst>`_
+   * - top-signoff-4
+     - csc_top
+     - whole sign-off run on the committed layout (top-route-6 with the swaps): SIGNOFF PASS, 29 checks
+     - +1.4 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - n/a
+     - 0 outside the stock rules (357 windows)
+     - top cells 9,541.7 um², IR 1.54% / 1.66%, 380.4 mW
+     - `whole sign-off of the top <2026-12-22-top-signoff.rst>`_

@@ -13,15 +13,13 @@ The routed slice (eight delay-buffer SRAMs on the west edge, the two survivor SR
 the spine-facing east edge) and the routed top (eight slices around the spine, the CPR strip at the south
 edge and the FEC strip at the north edge). The placed levels are in `doc/img/*_placed.png`.
 
-**The design is not signed off.** The slice passes the whole sign-off run (`SIGNOFF PASS csc_slice`). The top
-is routed with no router violation and has a GDS with the slices' GDS merged in. Its first whole sign-off run
-(top-signoff-1, on layout top-route-4) was stopped after 24 of its checks had reported: 18 passed, among them
-setup and hold in every mode at both corners, 3 did not apply and 3 failed (IR drop, gate-level bench, unread
-inputs). All three are fixed. On the layout that the committed flow builds (top-route-6 with 20 threshold
-swaps) every check that has been run passes: slack, electrical, structure, equiv, routing, lvs and levels on
-that layout (top-signoff-3), and ir, power and gatesim on the same layout before the swaps (top-signoff-2). No whole run has
-judged it, and the top's DRC (about six hours at this level) has not completed. Flat timing across both levels
-meets every mode, with 0.1 ps of setup to spare. The runs record *Top routing and sign-off* gives the details.
+**Both levels are signed off.** The slice passes the whole sign-off run (`SIGNOFF PASS csc_slice`,
+slice-signoff-4) and so does the top on the layout that the committed flow builds, the slices' GDS merged into
+its own (`SIGNOFF PASS csc_top`, 29 checks, top-signoff-4): setup +1.4 ps at SS and hold +6.0 ps at FF in
+every mode, IR drop 1.54% on VDD and 1.66% on VSS from the bump feed points, no DRC marker outside the stock
+rules, LVS and routing clean. Flat timing across both levels meets every mode, with 0.1 ps of setup to spare.
+The four-state reset check, one of our own, still fails on `scan_out` (see What is open). The runs records
+*Top routing and sign-off* and *Whole sign-off of the top* give the details.
 
 ## Targets and results
 
@@ -32,13 +30,14 @@ meets every mode, with 0.1 ps of setup to spare. The runs record *Top routing an
 | feedback round trip | equal on every engine | 266 on every engine | bench `test=acquire` vectors |
 | BIST of all 80 macros | at most 6,000 core cycles | 5,153 | bench `test=bist` |
 | sign-off, csc_slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-4 |
-| sign-off, csc_top | SIGNOFF PASS | not reached: no whole run on the committed layout; DRC not completed | top-signoff-1 to 3 |
+| sign-off, csc_top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-signoff-4 |
 | core clock, routed slice, every mode | 1.0 GHz at SS, hold at FF | setup +44.6 ps, hold +10.1 ps (extracted) | slice-signoff-4 |
-| core clock, routed top, every mode | 1.0 GHz at SS, hold at FF | setup +1.4 ps, hold +6.0 ps (extracted, slices by their views) | top-signoff-3 |
+| core clock, routed top, every mode | 1.0 GHz at SS, hold at FF | setup +1.4 ps, hold +6.0 ps (extracted, slices by their views) | top-signoff-4 |
 | flat timing, both levels extracted | setup and hold met | setup +0.1 ps at SS, hold +6.0 ps at FF, every mode met | flat routed_4 on top-route-6 |
+| port registers against their mean clock arrival | within 50 ps at every corner (func, bist) | slice 10.6 ps, top 13.2 ps | slice-signoff-4, top-signoff-4 |
 | static IR drop in the slice | at most 1% | 0.43% | slice-signoff-4 |
-| static IR drop at the top, bump feed points | at most 2% | 1.53% VDD, 1.66% VSS (top-route-6 before the swaps); 11.0% and 10.2% at the edge rows of top-route-4 | top-signoff-2, top-signoff-1 |
-| power on the workload | (estimate 400 to 450 mW) | 381 mW on top-route-4: top 66.4 mW, each slice 39.3 mW with each 128x64 SRAM at the assumed 3 mW | top-signoff-1 |
+| static IR drop at the top, bump feed points | at most 2% | 1.54% VDD, 1.66% VSS | top-signoff-4 |
+| power on the workload | (estimate 400 to 450 mW) | 380.4 mW: the top's cells and eight slices at 39.34 mW each, every 128x64 SRAM at the assumed 3 mW | top-signoff-4 |
 | slice utilization | 54% | 54.3% routed | slice-signoff-4 |
 | channels between slices | at most 12 um | 5.958 um | top-route-4 |
 | SLVT share | at most 25% a level | slice 3.8% of 19,169 cells, top 7.6% of 73,897, routed | slice-signoff-4, top-route-6 |
@@ -46,12 +45,12 @@ meets every mode, with 0.1 ps of setup to spare. The runs record *Top routing an
 | synthesized cells | slice about 24,000, top about 14,000 (plan) | slice 16,461, top 31,909 | first synthesis |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | bench-mutants-2, CI |
 | coverage | 90% of lines and branches | top 99.4% and 98.6%, slice 100% and 100% | sign-off coverage check, both levels |
-| clock-domain crossings | every crossing listed and of its scheme | 10 of 10 items pass on the routed top | top-signoff-1 |
-| equivalence | proved | routed top to its synthesis and to the RTL, routed slice to the RTL (sign-off); placed slice to the RTL in CI | top-signoff-1, slice-signoff-4, CI |
-| LVS and routing | clean | both levels pass (the slice's GDS traced to its pins at the top) | top-signoff-1, slice-signoff-4 |
-| four-state reset check | no unknown control output after reset | passes on the RTL and the synthesized slice; the routed slice has `scan_out` unknown for 270 cycles | CI, `make xcheck` |
-| scan shift through every chain | every chain shifts | slice, top and assembled top pass on the routed netlists (47,483 flops) | `make gatesim` on top-route-4 |
-| gate-level BIST, assembled top | within 6,000 core cycles | 5,153, and a stuck bit is logged where it was put | `make gatesim` on top-route-4 |
+| clock-domain crossings | every crossing listed and of its scheme | 10 of 10 items pass on the routed top | top-signoff-4 |
+| equivalence | proved | routed top to its synthesis and to the RTL, routed slice to the RTL (sign-off); placed slice to the RTL in CI | top-signoff-4, slice-signoff-4, CI |
+| DRC, LVS and routing | clean | both levels pass (the slice's GDS traced to its pins at the top; the top's DRC on 357 of its 1,782 windows) | top-signoff-4, slice-signoff-4 |
+| four-state reset check | no unknown control output after reset | passes on the RTL and the synthesized slice; the routed slice and the assembled routed top have `scan_out` unknown for 270 cycles | CI, `make xcheck`, `make xcheck-gates` on top-signoff-4's layout |
+| scan shift through every chain | every chain shifts | slice, top and assembled top pass on the routed netlists (47,483 flops) | `make gatesim` on top-signoff-4's layout |
+| gate-level BIST, assembled top | within 6,000 core cycles | 5,153, and a stuck bit is logged where it was put | `make gatesim` on top-signoff-4's layout |
 
 Figures named by a sign-off run come from the sign-off command with its own extraction, over every mode at
 SS and FF. The SRAM timing comes from the kit's typical-only fakeram views, so every SRAM path figure is an
@@ -69,21 +68,23 @@ from here on. Changes since the freeze:
 
 ## What is open
 
-- The top's whole sign-off run on the committed layout, with its DRC (`signoff/pending`). Of the first whole
-  run's checks, `drc`, `clocks`, `sdc`, `constrained`, `exceptions`, `mutants`, `levels`, `goals` and `record`
-  had not finished when it was stopped; the DRC had judged 84 of its 357 windows in 80 minutes. CI runs
-  `sdc`, `constrained` and `exceptions` on the synthesized top and the top's `mutants` on every commit.
-- The CPR inputs' window is narrow. The south strip's clock comes about 70 to 80 ps before the mean arrival
-  at SS and about 60 ps after it at FF, because its branch of the tree carries more wire and less cell delay
-  than the rest, so the hold buffers on those inputs have some 30 to 45 ps to work in. The committed layout
-  meets setup by 1.4 ps in the top's sign-off and by 0.1 ps in flat timing, after 20 threshold swaps on the
+- The four-state reset check fails on `scan_out`, unknown in 270 of its 5,001 checks (core cycles 20 to 289
+  after reset), on the routed slice netlist and on the assembled routed top, because each chain ends on a flop
+  without a reset. The interface defines `scan_out` in shift mode only; the check stays as written. Ending each
+  chain on a flop with a reset would mend it, at the cost of new layouts of both levels.
+- The CPR inputs' window is narrow. Against the mean arrival of every clk register, the slices' included, the
+  south strip's clock comes about 70 ps early at SS and about 60 ps late at FF, because its branch of the tree
+  carries more wire and less cell delay than the rest, so the hold buffers on those inputs have some 30 to 45
+  ps to work in. The committed layout meets setup by 1.4 ps in the top's sign-off (whose clocks check, against
+  the top's own registers, reads 13.2 ps) and by 0.1 ps in flat timing, after 20 threshold swaps on the
   routed database. Rebalancing that branch has not been done.
-- The four-state reset check on the routed slice netlist fails on `scan_out`, unknown in 270 of its 5,001
-  checks (core cycles 20 to 289 after reset), because the chains end on flops without a reset. The interface
-  defines `scan_out` in shift mode only; the check stays as written.
-- Two surviving mutants that no test can see at the specified clocks (runs/2026-12-21-mutants.rst).
+- Two surviving mutants that no test can see at the specified clocks (runs record *Mutants*), both noted again
+  by top-signoff-4.
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
-  corner; the collar paths inside the slices are covered only by the slice's own bist-mode timing.
+  corner; the collar paths inside the slices are covered by the slice's own bist-mode timing and by flat
+  timing in bist mode.
+- The top's DRC ran on the 357 windows that the sign-off command draws (a fifth of the die); `--seed` draws
+  others, and none has been run.
 
 ## Building and testing
 
@@ -94,7 +95,8 @@ both levels, the four-state reset check and the scan shift through the slice's c
 minutes. Other targets: `make vectors` (regenerates tests/cases from the
 model), `make synth`, `make slice-place`, `make top-place`, `make slice-final`, `make top-final`, and `make signoff`,
 which rebuilds both levels to GDS and runs the sign-off command on each and our own checks (flat timing, scan
-shift and BIST on the routed netlists, the four-state check); at the top the sign-off run alone takes hours.
+shift and BIST on the routed netlists, the four-state check on the routed slice and on the assembled top); the
+top's sign-off run alone took 58 minutes at `SIGNOFF_JOBS=12` (top-signoff-4), most of it in the DRC.
 `make -f flow/Makefile LEVEL=csc_top bump-feeds` writes the top's supply feed points into its sign-off
 configuration and `doc/csc_top_bumps.csv` from the routed layout.
 
