@@ -45,6 +45,9 @@ export PDN_PIN_LAYER = M6
 export SCAN_CHAIN_PLAN = clk 6
 export SCAN_PORT_FIRST = 0
 export SCAN_CHAIN_MAX = 1000
+# Every chain ends on a register that the reset sets and that takes no data (the restart flags and the
+# output's first-word flag), so that scan_out is known after reset.
+export SCAN_CHAIN_ENDS = clk {^(r0_live|u_metric\.(live_[123]|bm_live)|u_trellis\.dec_live|u_output\.seen)\M}
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -63,6 +63,9 @@ BUMP_ORIGIN = 20 20
 export SCAN_CHAIN_PLAN = clk 15 hclk 1
 export SCAN_PORT_FIRST = 48
 export SCAN_CHAIN_MAX = 1000
+# The hclk chain ends on the slave's state register, which the fabric reset sets, so that its scan_out is
+# known after reset; the clk chains end on registers that are zero while no word is valid.
+export SCAN_CHAIN_ENDS = hclk {^u_ahb\.state}
 
 # placement
 export PLACE_DENSITY = 0.60

@@ -165,6 +165,83 @@ foreach {root count} $::env(SCAN_CHAIN_PLAN) {
   }
 }
 
+# Chain ends: in a domain that SCAN_CHAIN_ENDS names (pairs of clock port and pattern), every chain ends on a
+# register whose name matches the pattern, so that the scan output is known after reset. The pattern names
+# registers that the reset sets and that take no data, such as the live flags. For each chain the unused match
+# nearest to the chain's old end is taken out of its place and put last. Crossing flops and synchronizer
+# second stages are never taken.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set chain_ends [expr {[info exists ::env(SCAN_CHAIN_ENDS)] ? $::env(SCAN_CHAIN_ENDS) : {}}]
+set chain_root {}
+foreach {root count} $::env(SCAN_CHAIN_PLAN) {
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend chain_root $root
+  }
+}
+dict for {root pattern} $chain_ends {
+  if {![dict exists $domain_of $root]} {
+    error "scan: SCAN_CHAIN_ENDS names clock $root, which has no chain"
+  }
+  set seconds [dict values $next_stage]
+  set candidates {}
+  foreach flop [dict get $domain_of $root] {
+    if {[regexp $pattern [$flop getName]] && ![dict exists $crossing $flop] && [lsearch -exact $seconds $flop] < 0} {
+      lappend candidates $flop
+    }
+  }
+  set chains_here 0
+  foreach r $chain_root {
+    if {$r eq $root} {
+      incr chains_here
+    }
+  }
+  if {[llength $candidates] < $chains_here} {
+    error "scan: [llength $candidates] registers match the chain-end pattern of clock $root, for $chains_here chains"
+  }
+  set used {}
+  set position 0
+  foreach {index flops} $chain_list {
+    if {[lindex $chain_root $position] eq $root} {
+      set old_end [lindex $flops end]
+      set best ""
+      foreach candidate $candidates {
+        if {[dict exists $used $candidate]} {
+          continue
+        }
+        if {$best eq "" || [distance $candidate $old_end] < [distance $best $old_end]} {
+          set best $candidate
+        }
+      }
+      dict set used $best 1
+      # out of whichever chain holds it, and last in this one
+      set moved {}
+      foreach {other other_flops} $chain_list {
+        set at [lsearch -exact $other_flops $best]
+        if {$at >= 0} {
+          set other_flops [lreplace $other_flops $at $at]
+        }
+        if {$other == $index} {
+          lappend other_flops $best
+        }
+        lappend moved $other $other_flops
+      }
+      set chain_list $moved
+      puts "scan: chain $index ends on [$best getName]"
+    }
+    incr position
+  }
+}
+foreach {index flops} $chain_list {
+  if {[llength $flops] > $::env(SCAN_CHAIN_MAX)} {
+    error "scan: chain $index holds [llength $flops] flops, over $::env(SCAN_CHAIN_MAX)"
+  }
+}
+
 # stitch
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
