@@ -404,12 +404,34 @@ def check_chains(design, lefs, report, design_name):
             if source and (source, clock_pin) in net_of and clock_root(source) not in roots:
                 problems.append(f"chain {index} ends on the first stage of a synchronizer ({flops[-1]})")
 
+    def through_buffers(net, forward):
+        """The pins beyond a net's buffers and inverters: its loads going forward, its driver going back."""
+        found, pending, seen = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in design["nets"][current]:
+                if inst == "PIN":
+                    continue
+                wanted = "INPUT" if forward else "OUTPUT"
+                if direction.get((inst, pin)) != wanted:
+                    continue
+                if not buffer_like(inst):
+                    found.append((inst, pin))
+                    continue
+                other = "OUTPUT" if forward else "INPUT"
+                pending.extend(net_of.get((inst, p)) for p, info in lefs[components[inst]["master"]]["pins"].items()
+                               if info["direction"] == other)
+        return sorted(found)
+
+    # A slice's chains pass the top's ports to the slice's own scan pins, buffered by the layout's repair or not.
     if design_name != "csc_slice":
         chains = int(os.environ["SLICE_SCAN_CHAINS"])
         for index in range(first):
-            for port in (f"scan_in[{index}]", f"scan_out[{index}]"):
-                slice_pins = [(inst, pin) for inst, pin in design["nets"].get(port_net.get(port), [])
-                              if inst != "PIN"]
+            for port, forward in ((f"scan_in[{index}]", True), (f"scan_out[{index}]", False)):
+                slice_pins = through_buffers(port_net.get(port), forward)
                 wanted = (f"u_slice{index // chains}", f"{port.split('[')[0]}[{index % chains}]")
                 if slice_pins != [wanted]:
                     problems.append(f"{port} reaches {slice_pins[:2]}, not {wanted} alone")
