@@ -468,7 +468,13 @@ Scan uses muxed scan flops and clock gates with a test enable
 clock domain or a slice boundary, and no chain is longer than 1,000 flops.
 Each slice has 6 chains, and slice s uses top chains 6s to 6s+5. The top has
 16 chains (48 to 63), 15 on ``clk`` and 1 on ``hclk``. The chains are
-stitched in the layout, and the RTL ties ``scan_out`` to 0.
+stitched in the layout, and the RTL ties ``scan_out`` to 0. Every chain of a
+slice ends on a register that the reset sets and that takes no data (the
+restart flags and the output's first-word flag), and the top's ``hclk`` chain
+on the AHB slave's state register, so that ``scan_out`` is known after reset
+outside shift mode too. The top's ``clk`` chains end on spine and output
+registers, which carry the slices' output words and so are zero while no word
+is valid.
 
 
 Floorplan
