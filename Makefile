@@ -91,6 +91,8 @@ signoff: slice-final top-final
 	signoff run signoff/csc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v check || status=1; \
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v check || status=1; \
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v vt-share || status=1; \
+	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v vt-share || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) gatesim GATESIM_SLICE=$(SLICE)/final.v GATESIM_TOP=$(TOP)/final.v || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(SLICE)/final.v || status=1; \

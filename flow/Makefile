@@ -37,7 +37,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place cts grt route final picture eco check layout-check abstract views view-session paths doc-picture routed-picture bump-feeds clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture eco check vt-share layout-check abstract views view-session paths doc-picture routed-picture bump-feeds clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -156,6 +156,11 @@ layout-check:
 CHECK_DEF ?= $(OUT)/5_dpl.def
 check: $(CHECK_DEF)
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(CHECK_DEF)
+
+# SLVT share of the routed level's kit cells, against the specification's limit of 25% a level
+SLVT_SHARE_MAX ?= 25
+vt-share: $(OUT)/final.v
+	$(PYTHON) $(FLOW_DIR)/vt_share.py $(OUT)/final.v --max-slvt $(SLVT_SHARE_MAX)
 
 # supply feed points of the sign-off configuration and the bump table, from the routed top's M9 straps
 # FEED_CHECK=--check fails where the committed files differ from the layout.
