@@ -81,6 +81,10 @@ DRC                                  no marker outside the 14 stock rules, on 35
 timed endpoints                      97,059, 13 exceptions covering 1,916 endpoints
 ==================================== ==========================================================================
 
+A second draw of DRC windows on the same layout (``signoff run signoff/csc_top.toml --only drc --seed 2 -j 10``)
+judged the 357 windows of another draw and passed as well, 288,077 markers lying in 16 stock rules. Together the two draws
+cover at most 714 of the die's 1,782 windows; the rest have not been run.
+
 The clocks check measures the port registers against the mean arrival at the top's own registers. Flat
 timing takes its reference from the mean of every clk register, the slices' included, and there the south
 strip's capture registers stand about 70 ps early at SS and 60 ps late at FF (*Top routing and sign-off*):
@@ -102,3 +106,96 @@ Run after top-signoff-4 on the committed layout's routed netlists:
   every check. The miss is listed in the README.
 * Flat timing on this layout is the run ``routed_4`` of *Top routing and sign-off*: setup +0.1 ps at SS in func
   and bist, hold +6.0 ps at FF, shift +4,572.6 ps and +30.5 ps.
+
+Chains that end on reset registers
+----------------------------------
+
+The four-state miss above came from the chain ends: bits 2 to 0 of each slice's six scan outputs and the top's
+hclk chain (bit 63) stayed unknown until data had flowed through, because those chains ended on delay-line,
+traceback and holding registers without a reset. The stitch now takes a list of registers that may end a
+chain, for each clock (``SCAN_CHAIN_ENDS`` in the level's settings), and moves the nearest unused one to the
+end of each chain. A crossing flop or a synchronizer's second stage is never taken, and too few matches stop
+the stage. The slice's chains end on its restart flags (``r0_live``, ``u_metric.live_2``, ``live_3``,
+``bm_live``, ``u_trellis.dec_live``) and the output's first-word flag (``u_output.seen``), the top's hclk chain
+on ``u_ahb.state[1]``. The slice's chains hold 703 to 707 flops (705 or 706 before).
+
+Both levels were built again from the floorplan with ``make slice-final top-final`` (top-route-7, 8 threads at
+the top, 4 at the slice): about 2 minutes for the slice and 10 for the top. A second build in a clean clone
+gave the same DEF, GDS, netlist, parasitics and views, byte for byte, at both levels, as did a clean rebuild
+of the earlier commit b068ec0 against the layout of top-signoff-4.
+
+=============================== ==================================== ====================================
+figure                          before (top-signoff-4 layout)        after (top-route-7)
+=============================== ==================================== ====================================
+slice, flow timing              setup +38.4 ps, hold +10.7 ps        setup +37.1 ps, hold +10.1 ps
+top, flow timing                setup +1.9 ps, hold +9.1 ps          setup +9.3 ps, hold +6.3 ps
+router markers                  0 at both levels                     0 at both levels
+top kit cells                   73,897                               69,463, SLVT 8.2%
+slice kit cells                 19,169                               19,327, SLVT 2.0%
+four-state check, slice         fails on scan_out (270 of 5,001)     passes (5,001 checks)
+four-state check, assembled     fails on scan_out (270 of 5,001)     passes (5,001 checks)
+=============================== ==================================== ====================================
+
+The kit-cell counts of the new layout come from ``make -f flow/Makefile LEVEL=... vt-share``, which counts
+every kit cell but taps, fill and decap; the earlier counts come from the records of those runs, by a count
+that the repository does not keep, and may not be comparable.
+
+slice-signoff-5 (``signoff run signoff/csc_slice.toml -j 10 --record``, 15 minutes) ended
+``SIGNOFF PASS csc_slice: 27 passed``: setup +43.7 ps at SS, hold +9.8 ps at FF, port registers within 8.5 ps
+of their mean, IR drop 0.61% on VDD and 0.50% on VSS (at most 1%, both at ``clkbuf_0_clk``), 39.35 mW on the
+workload, cell area 3,014.2 um².
+
+top-signoff-5 (``signoff run signoff/csc_top.toml -j 12 --record``, 58 minutes) ended::
+
+    SIGNOFF PASS csc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================== ==========================================================================
+figure                               value
+==================================== ==========================================================================
+setup slack, every mode              +6.4 ps at SS, ``cpr_sym[1407]`` to ``u_south.capture[1527]``;
+                                     TT +111.3 ps, FF +157.0 ps
+hold slack, every mode               +4.2 ps at FF, ``cpr_sym[51]`` to ``u_south.capture[51]``;
+                                     SS +22.1 ps, TT +14.2 ps
+port registers against their mean    15.4 ps at SS (``u_north.fec_sym[788]``), 5.9 ps at TT, 5.4 ps at FF,
+                                     at most 50; hclk 1.0 ps, at most 125
+clock-pin slew at TT                 35.2 ps, at most 60
+static IR drop                       VDD 1.47% (10.3 mV), VSS 1.61% (11.3 mV), at most 2%
+power on the workload                379.4 mW at TT, each slice at 39.35 mW
+routing                              0 opens in 74,292 signal nets, 0 shorts, 0 rule violations
+DRC                                  no marker outside the 13 stock rules, on 357 windows of 10 um
+cell area of the top's own cells     9,178.2 um² (9,541.7 before)
+==================================== ==========================================================================
+
+The worst hold path ends on ``u_south.capture[51]``, one of the registers whose hold buffers the 9_eco stage
+turns to SLVT (``flow/csc_top_eco.txt``). The list was made for the earlier layout, where those inputs missed
+setup; on this layout they have setup to spare and the swaps only take hold from them. The list has been left
+as it is, since every check passes with it.
+
+Flat timing on this layout (``make flat-timing THREADS=3 FLAT_NAME=routed_5``, both netlists with the
+parasitics of slice-signoff-5 and top-signoff-5) meets every mode:
+
+====== ====== ============ =========== ===================================================
+Mode   Corner Setup slack  Hold slack  worst endpoint
+====== ====== ============ =========== ===================================================
+func   slow   +2.9 ps      +22.2 ps    setup: ``cpr_sym[1407]`` to ``u_south.capture[1527]``
+func   fast   +158.7 ps    +1.2 ps     hold: ``cpr_sym[51]`` to ``u_south.capture[51]``
+bist   slow   +2.9 ps      +22.2 ps
+bist   fast   +158.7 ps    +1.2 ps
+shift  slow   +4,185.4 ps  +22.2 ps
+shift  fast   +5,085.8 ps  +1.2 ps
+====== ====== ============ =========== ===================================================
+
+The setup path shows the CPR window as before: the capture register is clocked at 494.6 ps at SS against
+573.4 ps at the register that sets the input's reference.
+
+The gate-level runs on this layout's routed netlists pass: ``make gatesim`` (scan shift through the slice's 6
+chains in 757 cycles, the top's and the assembled top's 64 chains in 1,126 cycles; BIST in 5,153 core cycles
+with no fault and with one stuck bit, logged where it was put), and the four-state check on the routed slice
+and on the assembled top (5,001 checks each, 369 cycles with valid FEC output, 9 register reads).
+
+The top's placed floorplan check (``make -f flow/Makefile LEVEL=csc_top check``) had not been run by
+``make signoff`` and failed on this layout on 48 scan ports, because the layout's repair buffers the nets
+between the top's scan ports and the slices' scan pins. It now traces those nets through buffers and
+inverters to the one slice pin it expects, passes on this layout (channels 5.96 um, pins, orientation, 16
+chains of 92 to 902 flops), and fails on a copy of the placed DEF with two of slice 0's scan inputs swapped.
+``make signoff`` runs it at both levels, and the SLVT share check as well.

@@ -229,3 +229,33 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - 0 outside the stock rules (357 windows)
      - top cells 9,541.7 um², IR 1.54% / 1.66%, 380.4 mW
      - `whole sign-off of the top <2026-12-22-top-signoff.rst>`_
+   * - top-route-7
+     - both
+     - GDS at both levels; scan chains end on reset registers
+     - slice +37.1, top +9.3 (flow)
+     - 0
+     - slice +10.1, top +6.3 (flow)
+     - n/a
+     - 0 router markers
+     - slice 19,327 kit cells (SLVT 2.0%), top 69,463 (SLVT 8.2%)
+     - `whole sign-off of the top <2026-12-22-top-signoff.rst>`_
+   * - slice-signoff-5
+     - csc_slice
+     - whole sign-off run on top-route-7: SIGNOFF PASS, 27 checks
+     - +43.7 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - n/a
+     - 0 outside the stock rules
+     - cells 3,014.2 um², IR 0.61% / 0.50%, 39.35 mW
+     - `whole sign-off of the top <2026-12-22-top-signoff.rst>`_
+   * - top-signoff-5
+     - csc_top
+     - whole sign-off run on top-route-7: SIGNOFF PASS, 29 checks; flat timing routed_5 met (+2.9 / +1.2)
+     - +6.4 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - n/a
+     - 0 outside the stock rules (357 windows)
+     - top cells 9,178.2 um², IR 1.47% / 1.61%, 379.4 mW
+     - `whole sign-off of the top <2026-12-22-top-signoff.rst>`_

@@ -2,32 +2,32 @@ name,figure,value
 csc_slice,bench_bist_cycles,5153
 csc_slice,bench_latency_cycles,263
 csc_slice,bench_symbols_per_cycle,64
-csc_slice,cell_area_um2,3002.65
+csc_slice,cell_area_um2,3014.18
 csc_slice,core_area_um2,12272.8
 csc_slice,die_area_um2,12272.8
 csc_slice,excepted_endpoints,1292
 csc_slice,exceptions,9
-csc_slice,hold_slack_ns,0.010146
+csc_slice,hold_slack_ns,0.0098
 csc_slice,max_delays_ns,1.45
 csc_slice,period_ns,1
-csc_slice,power_mw,39.3447
-csc_slice,setup_slack_ns,0.044636
+csc_slice,power_mw,39.3475
+csc_slice,setup_slack_ns,0.043684
 csc_slice,synth_cells,16461
 csc_slice,timed_endpoints,28390
-csc_slice,wire_length_um,134954
+csc_slice,wire_length_um,135542
 csc_top,bench_bist_cycles,5153
 csc_top,bench_latency_cycles,263
 csc_top,bench_symbols_per_cycle,64
-csc_top,cell_area_um2,9541.69
+csc_top,cell_area_um2,9178.2
 csc_top,core_area_um2,171883
 csc_top,die_area_um2,171998
 csc_top,excepted_endpoints,1916
 csc_top,exceptions,13
-csc_top,hold_slack_ns,0.005959
+csc_top,hold_slack_ns,0.004244
 csc_top,max_delays_ns,37
 csc_top,period_ns,1
-csc_top,power_mw,380.403
-csc_top,setup_slack_ns,0.001389
+csc_top,power_mw,379.387
+csc_top,setup_slack_ns,0.006378
 csc_top,synth_cells,31901
 csc_top,timed_endpoints,97059
-csc_top,wire_length_um,2.4573e+06
+csc_top,wire_length_um,2.45607e+06
