@@ -29,3 +29,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the slice's cells and SRAMs at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12150
+max = 12400

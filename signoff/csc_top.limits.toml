@@ -80,3 +80,8 @@ min = 64.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 272
+
+# outline at RTL freeze: eight slices at 54% around the spine, with the strips and channels
+[[goal]]
+figure = "die_area_um2"
+max = 172500
