@@ -105,8 +105,9 @@ if {$mode ne "shift"} {
 # Every functional path into or out of a macro keeps 50 ps of setup slack in reserve for the final SRAM timing.
 # A set_max_delay of the period less 50 ps still counts clock latency, uncertainty and the pin's setup, so it is
 # the ordinary check moved 50 ps earlier. Extra uncertainty on the pins would miss the read paths, whose capture
-# registers are not the macros, and synthesis would take it for every clock.
-if {$mode eq "func"} {
+# registers are not the macros, and synthesis would take it for every clock. The at-speed BIST drives the same
+# pins through the collars, so the reserve holds in bist too.
+if {$mode ne "shift"} {
     set srams [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
     set_max_delay [expr {$period - 50}] -to $srams
     set_max_delay [expr {$period - 50}] -from $srams

@@ -157,8 +157,8 @@ if {[llength $hold_words]} {
 
 # SRAM setup reserve, where the slices' netlists are timed with the top
 # Every functional path into or out of a macro keeps 50 ps of setup slack in reserve for the final SRAM timing, as
-# in the slice's own constraints.
-if {$mode eq "func"} {
+# in the slice's own constraints, in bist as well.
+if {$mode ne "shift"} {
     set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram7_*"]
     if {[llength $srams]} {
         set_max_delay [expr {$core_period - 50}] -to $srams

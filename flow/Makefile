@@ -37,7 +37,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place cts grt route final picture eco check vt-share layout-check abstract views view-session paths doc-picture routed-picture bump-feeds clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture eco check vt-share sram-slack layout-check abstract views view-session paths doc-picture routed-picture bump-feeds clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -156,6 +156,15 @@ layout-check:
 CHECK_DEF ?= $(OUT)/5_dpl.def
 check: $(CHECK_DEF)
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(CHECK_DEF)
+
+# worst SRAM pin paths at SS in func and bist, from the sign-off run's netlist and parasitics
+SRAM_RESERVE ?= 50
+SRAM_SLACK_RUN ?= $(BUILD_DIR)/signoff/$(LEVEL)
+sram-slack: export SRAM_RESERVE := $(SRAM_RESERVE)
+sram-slack: export SRAM_SLACK_NETLIST := $(SRAM_SLACK_RUN)/layout/final.v
+sram-slack: export SRAM_SLACK_SPEF := $(SRAM_SLACK_RUN)/parasitics/SS.spef
+sram-slack:
+	$(RUN) $(FLOW_DIR)/sram_slack.tcl 2>&1 | tee $(LOGS)/sram_slack.log
 
 # SLVT share of the routed level's kit cells, against the specification's limit of 25% a level
 SLVT_SHARE_MAX ?= 25
