@@ -83,10 +83,8 @@ $(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/scen
 $(OUT)/8_drt.odb: $(OUT)/7_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/detail_route.tcl 2>&1 | tee $(LOGS)/8_drt.log
 
-# Threshold swaps on the routed database, for a level that sets FINAL_SOURCE = 9_eco and lists the register
-# inputs in ECO_PIN_FILE
-export ECO_SWAPS ?= 2
-$(OUT)/9_eco.odb: $(OUT)/8_drt.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS) $(ECO_PIN_FILE)
+# Threshold swaps on the routed database's port paths, for a level that sets FINAL_SOURCE = 9_eco
+$(OUT)/9_eco.odb: $(OUT)/8_drt.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 
 export FINAL_SOURCE ?= 8_drt

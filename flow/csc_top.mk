@@ -90,13 +90,20 @@ export HELD_GROUPS = $(foreach row,$(STAGE_REGION_ROWS),row$(row)_stages)
 # so their window narrows as the tree grows. LVT buffers keep the tree about 80 ps shorter at SS than RVT.
 export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_L)
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# Flat timing, whose mean arrival counts the slices' registers, reads about 6 ps less hold on the CPR inputs than
+# the top alone. Repair aims at 14 ps, and the ECO below spends what is left over on setup.
+export HOLD_SLACK_MARGIN = 14
 # The test enable's tree broke the slew limit at sign-off (404 ps against 320) while the flow saw none.
 export CASE_FREE_PORTS = scan_en test_mode
 
-# The last setup misses on the CPR inputs are mended on the routed database by threshold swaps.
+# ECO on the routed database
+# The CPR inputs' hold buffers are sized on estimated wires, and their window is narrow, so the port paths are
+# balanced on the extracted wires by threshold swaps. The targets leave room for flat timing, which found both
+# sides about 6 ps worse than the top alone.
 export FINAL_SOURCE = 9_eco
-export ECO_PIN_FILE = $(FLOW_DIR)/csc_top_eco.txt
+export ECO_PORTS = cpr_* fec_*
+export ECO_SETUP_TARGET = 31
+export ECO_HOLD_TARGET = 16
 
 # GDS: each slice's own layout
 export BLOCK_GDS_FILES = $(WORK_DIR)/csc_slice/final.gds
