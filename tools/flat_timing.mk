@@ -15,6 +15,7 @@ FLAT_REPORT_ONLY ?= 0
 FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= slow fast
 FLAT_PATHS ?= 10
+FLAT_PORT_ARRIVAL_MAX ?= 20
 FLAT_WALL ?= 600
 FLAT_SDC ?= constraints/csc_top.sdc
 FLAT_TOP_OUT ?= build/signoff/csc_top
@@ -91,7 +92,7 @@ $(FLAT_WORK)/$(1)_$(2)/summary.txt: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(
 	FLAT_LIB_FILES="$(call CORNER_LIB_FILES,$(FLAT_KIT_$(2)))" FLAT_SRAM_LIBS="$(SRAM_LIBS)" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_SLICE_SPEF=$(call flat_slice_spef,$(2)) \
-	FLAT_SDC=$(FLAT_SDC) FLAT_PATHS=$(FLAT_PATHS) FLAT_THREADS=$(THREADS) FLAT_REPORT_DIR=$$(@D) \
+	FLAT_SDC=$(FLAT_SDC) FLAT_PATHS=$(FLAT_PATHS) FLAT_PORT_ARRIVAL_MAX=$(FLAT_PORT_ARRIVAL_MAX) FLAT_THREADS=$(THREADS) FLAT_REPORT_DIR=$$(@D) \
 	timeout $(FLAT_WALL) $(PNR_RUN) flow/flat_timing.tcl > $$(@D)/flat.log 2>&1 \
 		|| { echo "flat timing $(1) $(2): exit $$$$?, see $$(@D)/flat.log"; tail -n 5 $$(@D)/flat.log; \
 			rm -f $$@; }; \
