@@ -147,10 +147,91 @@ foreach {check side} {setup max hold min} {
 }
 check_setup -verbose > $report_dir/check_setup.rpt
 
+# Clock arrivals of the port registers
+# Each register's arrival is midway between its early and late arrival at this corner. The port registers are
+# the registers that capture a cpr_ input or launch a cpr_ or fec_ output, and are measured against the mean of
+# every clk register, the slices' included. Clock gates and macros are no registers of the tree.
+set arrival_max $::env(FLAT_PORT_ARRIVAL_MAX)
+set arrival {}
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]] || [string match fakeram7_* [get_property $cell ref_name]]} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  dict set arrival [get_full_name $cell] [expr {($late + $early) / 2}]
+}
+if {![dict size $arrival]} {
+  error "no clk register has a clock arrival"
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+
+set port_groups {}
+foreach port [get_ports -filter "direction == input" cpr_*] {
+  foreach end [get_fanout -from $port -endpoints_only -flat] {
+    dict set port_groups cpr_inputs [get_full_name [get_cells -of_objects $end]] 1
+  }
+}
+foreach {group pattern} {cpr_outputs cpr_* fec_outputs fec_*} {
+  foreach port [get_ports -filter "direction == output" $pattern] {
+    foreach start [get_fanin -to $port -startpoints_only -flat] {
+      if {[get_property $start is_port]} continue
+      dict set port_groups $group [get_full_name [get_cells -of_objects $start]] 1
+    }
+  }
+}
+
+set own {}
+set inside {}
+dict for {cell time} $arrival {
+  if {[regexp {^u_slice[0-9]+/} $cell]} {
+    lappend inside $time
+  } else {
+    lappend own $time
+  }
+}
+set lines [list [format "clk registers %d, mean arrival %.1f ps; the top's own %d, mean %+.1f ps; the slices' %d,\
+  mean %+.1f ps" [dict size $arrival] $mean [llength $own] [expr {[tcl::mathop::+ {*}$own] / [llength $own] - $mean}] \
+  [llength $inside] [expr {[tcl::mathop::+ {*}$inside] / [llength $inside] - $mean}]]]
+set arrival_failed 0
+set port_low 1e9
+set port_high -1e9
+foreach group {cpr_inputs cpr_outputs fec_outputs} {
+  if {![dict exists $port_groups $group]} {
+    error "no register found on the $group paths"
+  }
+  set offsets {}
+  foreach cell [dict keys [dict get $port_groups $group]] {
+    if {![dict exists $arrival $cell]} {
+      error "$cell is on the $group paths but is no clk register"
+    }
+    lappend offsets [expr {[dict get $arrival $cell] - $mean}]
+  }
+  set low [tcl::mathfunc::min {*}$offsets]
+  set high [tcl::mathfunc::max {*}$offsets]
+  set port_low [expr {min($port_low, $low)}]
+  set port_high [expr {max($port_high, $high)}]
+  set worst [expr {max(abs($low), abs($high))}]
+  set verdict [expr {$worst <= $arrival_max ? "within" : "OUTSIDE"}]
+  if {$worst > $arrival_max} {
+    set arrival_failed 1
+  }
+  lappend lines [format "%-11s %5d registers, %+.1f to %+.1f ps from the mean, mean %+.1f ps, %s %.0f ps" $group \
+    [llength $offsets] $low $high [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $verdict $arrival_max]
+}
+set report [open $report_dir/arrivals.txt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
 # Summary
-set verdict [expr {$violated ? "VIOLATED" : "MET"}]
-set line [format "%-5s %-4s  %s  %s  (%s parasitics, %s clocks)  %s" $mode $corner {*}$figures \
-  $::env(FLAT_PARASITICS) $clocks $verdict]
+set verdict [expr {$violated || $arrival_failed ? "VIOLATED" : "MET"}]
+set line [format "%-5s %-4s  %s  %s  port registers %+.1f to %+.1f ps  (%s parasitics, %s clocks)  %s" $mode $corner \
+  {*}$figures $port_low $port_high $::env(FLAT_PARASITICS) $clocks $verdict]
 puts $line
 set summary [open $report_dir/summary.txt w]
 puts $summary $line
