@@ -14,7 +14,7 @@ LAYOUT = $(MAKE) -f flow/Makefile WORK_DIR=$(BUILD)
 SIGNOFF_JOBS ?= 4
 
 .PHONY: test ci model-test vectors synth slice-place slice-abstract top-place bench mutants equiv-ci early \
-	floorplan-check layout-check xcheck-ci scan-ci slice-final top-final signoff clean
+	floorplan-check layout-check xcheck-ci scan-ci slice-final top-final signoff handoff clean
 
 # reference model and vectors
 model-test:
@@ -98,6 +98,11 @@ signoff: slice-final top-final
 	$(MAKE) xcheck XCHECK_NETLIST=$(SLICE)/final.v || status=1; \
 	$(MAKE) xcheck-gates XCHECK_NETLIST="$(TOP)/final.v $(SLICE)/final.v" XCHECK_NAME=assembled || status=1; \
 	exit $$status
+
+# views of both levels for integration, in HANDOFF_DIR (default build/handoff), each read back before it is listed
+handoff: slice-final top-final
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v VIEW_SOURCE=final handoff
+	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v VIEW_SOURCE=final handoff
 
 clean:
 	rm -rf build/csc_slice build/csc_top build/signoff

@@ -37,7 +37,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place cts grt route final picture eco check vt-share sram-slack layout-check abstract views view-session paths doc-picture routed-picture bump-feeds clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture eco check vt-share sram-slack layout-check abstract views view-session paths doc-picture routed-picture bump-feeds pin-table clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -175,6 +175,15 @@ FEED_DEF ?= $(OUT)/final.def
 bump-feeds:
 	$(PYTHON) $(FLOW_DIR)/bump_feeds.py $(FEED_DEF) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --origin $(BUMP_ORIGIN) \
 		--toml $(ROOT_DIR)/signoff/$(LEVEL).toml --table $(ROOT_DIR)/doc/$(LEVEL)_bumps.csv $(FEED_CHECK)
+
+# pin table of the routed level for the integration notes
+PIN_TABLE_DEF ?= $(OUT)/final.def
+PIN_TABLE ?= $(ROOT_DIR)/doc/pins_$(LEVEL).rst
+pin-table:
+	$(PYTHON) $(FLOW_DIR)/pin_table.py $(PIN_TABLE_DEF) --output $(PIN_TABLE) \
+		--command "make -f flow/Makefile LEVEL=$(LEVEL) pin-table"
+
+include $(FLOW_DIR)/handoff.mk
 
 clean:
 	rm -rf $(OUT)
