@@ -7,6 +7,11 @@ GATESIM_TOP ?= build/csc_top/5_dpl.v
 GATESIM_SLICE_CHAINS ?= build/csc_slice/scan_chains.txt
 GATESIM_TOP_CHAINS ?= build/csc_top/scan_chains.txt
 GATESIM_FAULT ?= 6:3:41:0
+# the faults that the fault cases of tests/bist_tb.sv are derived for
+GATESIM_DECODER = a:2:5:67:33,n:5:9:180:0
+GATESIM_TRANSITION = t:3:8:200:13:1,t:4:2:90:41:0
+GATESIM_COUPLING_LOW = c:0:3:10:2:1:30:2:1,c:0:3:30:2:0:20:2:0,c:1:8:64:20:0:224:20:0
+GATESIM_COUPLING = $(GATESIM_COUPLING_LOW),c:6:7:17:3:1:49:3:0,c:6:7:49:3:1:33:3:0,c:7:9:240:6:0:144:7:0
 GATESIM_NAME ?= placed
 GATESIM_WALL ?= 600
 GATESIM_WORK = build/gatesim_work/$(GATESIM_NAME)
@@ -33,10 +38,11 @@ define gatesim_check
 		|| { tail -n 20 $(GATESIM_WORK)/$(1).log; echo "FAIL: $(1), no PASS line"; exit 1; }
 endef
 
-.PHONY: gatesim scan-shift scan-slice scan-top scan-assembled bist-gates bist-gates-pass bist-gates-fault
+.PHONY: gatesim scan-shift scan-slice scan-top scan-assembled bist-gates bist-gates-pass bist-gates-fault \
+	bist-gates-decoder bist-gates-transition bist-gates-coupling
 gatesim: scan-shift bist-gates
 scan-shift: scan-slice scan-top scan-assembled
-bist-gates: bist-gates-pass bist-gates-fault
+bist-gates: bist-gates-pass bist-gates-fault bist-gates-decoder bist-gates-transition bist-gates-coupling
 
 $(GATESIM_CELLS): $(GATESIM_SLICE) $(GATESIM_TOP) tools/gatesim_cells.py
 	mkdir -p $(@D)
@@ -64,3 +70,16 @@ bist-gates-pass: $(GATESIM_CELLS)
 bist-gates-fault: $(GATESIM_CELLS)
 	$(call gatesim_check,bist_fault,--top csc_bist_tb +sram_fault=$(GATESIM_FAULT) tests/bist_tb.sv \
 		$(GATESIM_TOP) $(GATESIM_SLICE) $(GATESIM_SRAMS))
+
+# the fault cases of the decoder, transition and coupling faults, with their expected logs
+bist-gates-decoder: $(GATESIM_CELLS)
+	$(call gatesim_check,bist_decoder,--top csc_bist_tb +test=bist_decoder +sram_fault=$(GATESIM_DECODER) \
+		tests/bist_tb.sv $(GATESIM_TOP) $(GATESIM_SLICE) $(GATESIM_SRAMS))
+
+bist-gates-transition: $(GATESIM_CELLS)
+	$(call gatesim_check,bist_transition,--top csc_bist_tb +test=bist_transition \
+		+sram_fault=$(GATESIM_TRANSITION) tests/bist_tb.sv $(GATESIM_TOP) $(GATESIM_SLICE) $(GATESIM_SRAMS))
+
+bist-gates-coupling: $(GATESIM_CELLS)
+	$(call gatesim_check,bist_coupling,--top csc_bist_tb +test=bist_coupling +sram_fault=$(GATESIM_COUPLING) \
+		tests/bist_tb.sv $(GATESIM_TOP) $(GATESIM_SLICE) $(GATESIM_SRAMS))
