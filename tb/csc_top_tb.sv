@@ -158,10 +158,12 @@ module csc_top_tb;
   logic [31:0] shadow_seed;
   logic [31:0] shadow_lag;
 
-  // injected SRAM faults
+  // injected SRAM faults, every kind in slice and macro, and the bit and value of stuck read bits
   bit fault_given = 1'b0;
+  string fault_text = "";
   int fault_slice[$];
   int fault_macro[$];
+  bit fault_stuck[$];
   int fault_bit[$];
   int fault_value[$];
   logic [OUT_BITS-1:0] fault_care;
@@ -775,7 +777,7 @@ module csc_top_tb;
                 int depth = (m < 8) ? 128 : 256;
                 int width = (m < 8) ? 64 : 32;
                 int expected_bit;
-                if (fault_slice[f] != s || (fault_macro[f] != 10 && fault_macro[f] != m))
+                if (!fault_stuck[f] || fault_slice[f] != s || (fault_macro[f] != 10 && fault_macro[f] != m))
                   continue;
                 if (address >= depth || fault_bit[f] >= width)
                   continue;
@@ -800,21 +802,133 @@ module csc_top_tb;
       fail_count = 65535;
   endtask
 
+  // BIST fault cases whose results are derived by hand from the specification's March C-
+  //
+  // The elements are M0 any(w0), M1 up(r0,w1), M2 up(r1,w0), M3 down(r0,w1), M4 down(r1,w0) and M5 any(r0),
+  // first on the solid background (bg0) and then on the checkerboard (bg1), where bit i of address a is
+  // (i + a) mod 2 and "1" is the inverse. The 128-word lanes skip addresses of 128 and up. Reports arrive in
+  // the order of the reads, lower slice first within a cycle. Each failing read here fails in one macro, so
+  // the fail count is the number of entries, and every case fits the 16 entries of the log. No case depends on
+  // the order of M0 or M5, nor on what the words held before the run, except where variant 1 says so.
+  function automatic bit is_bist_test(input string test);
+    return test == "bist" || test == "bist_fault" || test == "bist_decoder" || test == "bist_transition"
+           || test == "bist_coupling";
+  endfunction
+
+  function automatic logic [31:0] log_entry(input int slice, input int macro, input int address, input int bit_index);
+    return {1'b1, 3'(slice), 4'(macro), 8'(address), 6'(bit_index), 10'(1 << macro)};
+  endfunction
+
+  // The faults that a case is derived for, and its log words; variant 1 is an outcome that the case also allows.
+  task automatic fault_case(input string test, input int variant, output string faults, output bit allowed,
+                            ref logic [31:0] words[$]);
+    words.delete();
+    allowed = (variant == 0);
+    case (test)
+      // Slice 2 lane 5 (128x64): address 0x43 reaches word 0x21. Both addresses are odd, so the checkerboard
+      // expects one word at both, and both backgrounds fail alike in all 64 bits (bit 0). The w1 of M1 at 0x21
+      // lands in the shared word, so the r0 of M1 at 0x43 is the first read that sees the fault, and M2 fails
+      // there again. Descending, 0x43 comes first, so M3 and M4 fail at 0x21.
+      // Slice 5 survivor Y (256x32): address 0xB4 reaches no word and reads 0. On bg0 only the r1 of M2 and M4
+      // fail, in all bits (bit 0). On bg1 every read expects some ones, so all five fail: r0 at the odd bits
+      // (bit 1, as 0xB4 is even) and r1 at the even bits (bit 0).
+      "bist_decoder": begin
+        faults = "a:2:5:67:33,n:5:9:180:0";
+        // bg0: M1, M2, M3, M4
+        words.push_back(log_entry(2, 5, 'h43, 0));
+        words.push_back(log_entry(2, 5, 'h43, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 0));
+        words.push_back(log_entry(2, 5, 'h21, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 0));
+        words.push_back(log_entry(2, 5, 'h21, 0));
+        // bg1: M1, M2, M3, M4, M5
+        words.push_back(log_entry(2, 5, 'h43, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 1));
+        words.push_back(log_entry(2, 5, 'h43, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 1));
+        words.push_back(log_entry(2, 5, 'h21, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 0));
+        words.push_back(log_entry(2, 5, 'h21, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 1));
+      end
+      // Slice 3 survivor X (256x32): bit 13 of word 0xC8 cannot rise. On bg0 the w1 of M1 and M3 are lost, so
+      // the r1 of M2 and M4 fail. On bg1 the background there is 1 (0xC8 + 13 is odd): the writes of 1 in M0, M2
+      // and M4 are lost, and the r0 of M1, M3 and M5, which expect 1, fail.
+      // Slice 4 lane 2 (128x64): bit 41 of word 0x5A cannot fall. The model starts it at 0, and the traffic
+      // before the pause may have raised it. On bg0 the w0 of M2 and M4 are lost, so the r0 of M3 and M5 fail,
+      // and the r0 of M1 too if the bit held 1 at the start (variant 1). On bg1 the background there is 1
+      // (0x5A + 41 is odd), the bit stays 1, and the r1 of M2 and M4, which expect 0, fail.
+      "bist_transition": begin
+        faults = "t:3:8:200:13:1,t:4:2:90:41:0";
+        allowed = (variant <= 1);
+        // bg0: M1 (variant 1 only), M2, M3, M4, M5
+        if (variant == 1)
+          words.push_back(log_entry(4, 2, 'h5A, 41));
+        words.push_back(log_entry(3, 8, 'hC8, 13));
+        words.push_back(log_entry(4, 2, 'h5A, 41));
+        words.push_back(log_entry(3, 8, 'hC8, 13));
+        words.push_back(log_entry(4, 2, 'h5A, 41));
+        // bg1: M1, M2, M3, M4, M5
+        words.push_back(log_entry(3, 8, 'hC8, 13));
+        words.push_back(log_entry(4, 2, 'h5A, 41));
+        words.push_back(log_entry(3, 8, 'hC8, 13));
+        words.push_back(log_entry(4, 2, 'h5A, 41));
+        words.push_back(log_entry(3, 8, 'hC8, 13));
+      end
+      // A write that moves an aggressor bit sets a victim bit. Both backgrounds fail alike unless said otherwise,
+      // because the checkerboard is 0 at the bits named.
+      // Slice 1 survivor X: a falling write at bit 20 of 0x40 clears bit 20 of 0xE0 (aggressor below). M1 leaves
+      // both at 1, and the w0 of M2 at 0x40 clears the victim before M2 reads 1 there: M2 fails at 0xE0.
+      // Slice 7 survivor Y: a falling write at bit 6 of 0xF0 clears bit 7 of 0x90 (aggressor above). On bg0 the
+      // w0 of M4 at 0xF0 clears the victim that M3 set, before M4 reads it: M4 fails at 0x90. On bg1 the victim's
+      // background is 1 (0x90 + 7 is odd): the w0 of M2 at 0xF0 clears the 1 that M2 wrote there, and the r0 of
+      // M3 fails at 0x90, while M4's clear writes the 0 that M4 expects.
+      // Slice 0 lane 3, two linked couplings at bit 2: a rising write at 0x0A sets 0x1E (aggressor below), a
+      // falling one at 0x1E clears 0x14 (aggressor above). The w1 of M1 at 0x0A sets 0x1E before its r0: M1
+      // fails at 0x1E. Descending, the w0 of M4 at 0x1E clears 0x14, which M3 set: M4 fails at 0x14.
+      // Slice 6 lane 7, two linked rising couplings at bit 3: a write at 0x11 clears 0x31 (aggressor below), one
+      // at 0x31 clears 0x21 (aggressor above). The w1 of M1 at 0x31 clears 0x21 after M1 wrote it: M2 fails at
+      // 0x21. Descending, the w1 of M3 at 0x11 clears 0x31, written 1 just before: M4 fails at 0x31.
+      // In either lane a collar that also wrote on read cycles would restore the failing word with a transition
+      // that sets off the other link, and add a failing read.
+      "bist_coupling": begin
+        faults = {"c:0:3:10:2:1:30:2:1,c:0:3:30:2:0:20:2:0,c:1:8:64:20:0:224:20:0,",
+                  "c:6:7:17:3:1:49:3:0,c:6:7:49:3:1:33:3:0,c:7:9:240:6:0:144:7:0"};
+        for (int background = 0; background < 2; background++) begin
+          words.push_back(log_entry(0, 3, 'h1E, 2));      // M1
+          words.push_back(log_entry(6, 7, 'h21, 3));      // M2
+          words.push_back(log_entry(1, 8, 'hE0, 20));
+          words.push_back(log_entry(7, 9, 'h90, 7));      // M4 on bg0, M3 on bg1
+          words.push_back(log_entry(6, 7, 'h31, 3));      // M4
+          words.push_back(log_entry(0, 3, 'h14, 2));
+        end
+      end
+      default: begin
+        faults = "";
+        allowed = 1'b0;
+      end
+    endcase
+  endtask
+
   // BIST at a pause line
-  task automatic run_bist();
+  task automatic run_bist(input string test);
     logic [31:0] status;
+    logic [31:0] log_read[16];
     logic [31:0] log_words[$];
+    logic [31:0] expected_status;
+    string faults;
     bit error;
+    bit allowed;
     bit first_poll = 1'b1;
+    bit matched = 1'b0;
     longint start_cycle;
     longint cycles;
     int fail_reads;
     int fail_count;
-    int entries;
-    logic [31:0] expected_status;
-
-    predict_bist(fail_reads, fail_count, log_words);
-    entries = log_words.size();
+    int variant = 0;
+    int closest = 0;
+    bit status_seen = 1'b0;
 
     write_okay(ADDR_BIST_CTRL, 32'h1, "BIST start");
     start_cycle = core_cycle;
@@ -839,16 +953,68 @@ module csc_top_tb;
     if (cycles > BIST_LIMIT)
       fail($sformatf("BIST took %0d core cycles, limit %0d", cycles, BIST_LIMIT));
 
-    // status and log
-    expected_status = {16'(fail_count), 3'b000, 5'(entries), 5'b00000, 1'b0, fail_count != 0, 1'b1};
+    for (int i = 0; i < 16; i++) begin
+      ahb_access(1'b0, ADDR_BIST_LOG + 12'(4 * i), 32'h0, log_read[i], error);
+      checks++;
+      if (error)
+        fail($sformatf("BIST log %0d: read got ERROR", i));
+      else if (log_read[i][31])
+        $display("NOTE: BIST log %0d: %s", i, entry_text(log_read[i]));
+    end
+
+    // The first expected outcome that matches the status and all 16 log words passes.
+    do begin
+      if (test == "bist" || test == "bist_fault") begin
+        predict_bist(fail_reads, fail_count, log_words);
+        allowed = (variant == 0);
+      end
+      else begin
+        fault_case(test, variant, faults, allowed, log_words);
+        fail_reads = log_words.size();
+        fail_count = log_words.size();
+      end
+      if (allowed) begin
+        expected_status = {16'(fail_count), 3'b000, 5'(log_words.size()), 5'b00000, 1'b0, fail_count != 0, 1'b1};
+        matched = (status === expected_status);
+        if (matched && !status_seen) begin
+          closest = variant;
+          status_seen = 1'b1;
+        end
+        for (int i = 0; i < 16; i++)
+          matched &= (log_read[i] === ((i < log_words.size()) ? log_words[i] : 32'h0));
+        variant++;
+      end
+    end while (allowed && !matched);
+
+    // Without a match the differences are shown against the first outcome with the status read, else the first.
     checks++;
-    if (status !== expected_status)
-      fail($sformatf("BIST status %h, expected %h (%0d failing reads)", status, expected_status, fail_reads));
-    for (int i = 0; i < 16; i++)
-      read_expect(ADDR_BIST_LOG + 12'(4 * i), (i < entries) ? log_words[i] : 32'h0, $sformatf("BIST log %0d", i));
+    if (matched && variant > 1)
+      $display("NOTE: BIST result matches variant %0d of %s", variant - 1, test);
+    else if (!matched) begin
+      if (test == "bist" || test == "bist_fault")
+        predict_bist(fail_reads, fail_count, log_words);
+      else begin
+        fault_case(test, closest, faults, allowed, log_words);
+        fail_reads = log_words.size();
+        fail_count = log_words.size();
+      end
+      expected_status = {16'(fail_count), 3'b000, 5'(log_words.size()), 5'b00000, 1'b0, fail_count != 0, 1'b1};
+      if (status !== expected_status)
+        fail($sformatf("BIST status %h, expected %h (%0d failing reads)", status, expected_status, fail_reads));
+      for (int i = 0; i < 16; i++)
+        if (log_read[i] !== ((i < log_words.size()) ? log_words[i] : 32'h0))
+          fail($sformatf("BIST log %0d: read %h (%s), expected %h (%s)", i, log_read[i], entry_text(log_read[i]),
+                         (i < log_words.size()) ? log_words[i] : 32'h0,
+                         entry_text((i < log_words.size()) ? log_words[i] : 32'h0)));
+    end
     read_expect(ADDR_BIST_CTRL, 32'h0, "BIST_CTRL");
     $display("NOTE: BIST done after %0d core cycles, status %h", cycles, status);
   endtask
+
+  function automatic string entry_text(input logic [31:0] word);
+    return $sformatf("valid %b slice %0d macro %0d address %02h bit %0d mask %03h", word[31], word[30:28], word[27:24],
+                     word[23:16], word[15:10], word[9:0]);
+  endfunction
 
   // checks at the end of a case
   task automatic read_counters();
@@ -1053,8 +1219,8 @@ module csc_top_tb;
 
     for (int p = 0; p < pause_count; p++) begin
       wait (pause_requested);
-      if (test == "bist" || test == "bist_fault")
-        run_bist();
+      if (is_bist_test(test))
+        run_bist(test);
       else
         fail($sformatf("pause line in test %s, which has no procedure for it", test));
       pause_finished = 1'b1;
@@ -1099,7 +1265,10 @@ module csc_top_tb;
   endtask
 
   task automatic run_case(input string test);
-    string name = (test == "bist_fault") ? "bist" : test;
+    string name = is_bist_test(test) ? "bist" : test;
+    string faults;
+    bit allowed;
+    logic [31:0] ignored[$];
 
     load_case(name);
     if (finished)
@@ -1107,13 +1276,23 @@ module csc_top_tb;
     find_landmarks(name);
     if (finished)
       return;
-    if ((test == "bist" || test == "bist_fault") && pause_count == 0) begin
+    if (is_bist_test(test) && pause_count == 0) begin
       fatal($sformatf("%s: the vectors hold no pause line", name));
       return;
     end
     if (test == "bist_fault" && !fault_given) begin
       fatal("bist_fault needs +sram_fault=S:M:B:V");
       return;
+    end
+    if (test == "bist_fault" && fault_stuck.sum() with (int'(item)) != fault_stuck.size()) begin
+      fatal("bist_fault predicts stuck read bits only; the other fault kinds have cases of their own");
+      return;
+    end
+    // A fault case with other faults runs on, so that its checks show what they see.
+    if (is_bist_test(test) && test != "bist" && test != "bist_fault") begin
+      fault_case(test, 0, faults, allowed, ignored);
+      if (fault_text != faults)
+        fail($sformatf("%s is derived for +sram_fault=%s, the run has '%s'", test, faults, fault_text));
     end
     cycle_limit = core_cycle + in_lines.size() + pause_count * (BIST_WAIT_LIMIT + PAUSE_TAIL) + 20000;
 
@@ -1147,26 +1326,53 @@ module csc_top_tb;
     $display("NOTE: case %s ends at core cycle %0d, %0d mismatches so far", name, core_cycle, mismatches);
   endtask
 
-  // Reads +sram_fault=S:M:B:V[,S:M:B:V...] and masks the outputs that the faults may change.
+  // Reads +sram_fault=ENTRY[,ENTRY...] in the syntax of the SRAM models and masks the outputs that the faults
+  // may change. Stuck read bits may name macro 10 for every macro of the slice; the other kinds name one macro.
   task automatic set_fault(input string text);
     string rest = text;
+    string kind;
     int slice;
     int macro;
-    int bit_index;
-    int value;
+    int f[6];
+    int fields;
+    int depth;
+    int width;
+    bit good;
     int comma;
 
     fault_care = '1;
     while (rest.len() > 0) begin
-      if ($sscanf(rest, "%d:%d:%d:%d", slice, macro, bit_index, value) != 4 || slice < 0 || slice >= ENGINES ||
-          macro < 0 || macro > 10 || bit_index < 0 || bit_index > 63 || value < 0 || value > 1) begin
+      kind = (rest[0] >= "a" && rest[0] <= "z") ? rest.substr(0, 0) : "";
+      f = '{default: 0};
+      case (kind)
+        "": fields = $sscanf(rest, "%d:%d:%d:%d", slice, macro, f[0], f[1]) - 2;
+        "a", "n": fields = $sscanf(rest.substr(2, rest.len() - 1), "%d:%d:%d:%d", slice, macro, f[0], f[1]) - 2;
+        "t": fields = $sscanf(rest.substr(2, rest.len() - 1), "%d:%d:%d:%d:%d", slice, macro, f[0], f[1], f[2]) - 2;
+        "c": fields = $sscanf(rest.substr(2, rest.len() - 1), "%d:%d:%d:%d:%d:%d:%d:%d", slice, macro, f[0], f[1],
+                              f[2], f[3], f[4], f[5]) - 2;
+        default: fields = -1;
+      endcase
+      depth = (macro < 8) ? 128 : 256;
+      width = (macro < 8) ? 64 : 32;
+      good = slice >= 0 && slice < ENGINES && macro >= 0 && macro <= ((kind == "") ? 10 : 9);
+      case (kind)
+        "": good &= fields == 2 && f[0] >= 0 && f[0] < 64 && f[1] inside {0, 1};
+        "a": good &= fields == 2 && f[0] >= 0 && f[0] < depth && f[1] >= 0 && f[1] < depth && f[0] != f[1];
+        "n": good &= fields == 2 && f[0] >= 0 && f[0] < depth && f[1] inside {0, 1};
+        "t": good &= fields == 3 && f[0] >= 0 && f[0] < depth && f[1] >= 0 && f[1] < width && f[2] inside {0, 1};
+        "c": good &= fields == 6 && f[0] >= 0 && f[0] < depth && f[1] >= 0 && f[1] < width && f[2] inside {0, 1}
+                     && f[3] >= 0 && f[3] < depth && f[4] >= 0 && f[4] < width && f[5] inside {0, 1};
+        default: good = 1'b0;
+      endcase
+      if (!good) begin
         fatal($sformatf("cannot read +sram_fault=%s", text));
         return;
       end
       fault_slice.push_back(slice);
       fault_macro.push_back(macro);
-      fault_bit.push_back(bit_index);
-      fault_value.push_back(value);
+      fault_stuck.push_back(kind == "");
+      fault_bit.push_back(f[0]);
+      fault_value.push_back(f[1]);
       fault_given = 1'b1;
       if (macro < 8)
         fault_care[SYM_LSB + 256 * slice + 32 * macro +: 32] = '0;
@@ -1176,12 +1382,11 @@ module csc_top_tb;
         fault_care[FB_SLIP_LSB + 2 * slice +: 2] = '0;
         fault_care[SLIP_LSB + 2 * slice +: 2] = '0;
       end
-      $display("NOTE: SRAM fault slice %0d macro %0d bit %0d stuck at %0d, so engine %0d is compared only in part",
-               slice, macro, bit_index, value, slice);
-
       comma = 0;
       while (comma < rest.len() && rest[comma] != ",")
         comma++;
+      $display("NOTE: SRAM fault %s in slice %0d macro %0d, so engine %0d is compared only in part",
+               rest.substr(0, comma - 1), slice, macro, slice);
       rest = (comma + 1 < rest.len()) ? rest.substr(comma + 1, rest.len() - 1) : "";
     end
   endtask
@@ -1189,7 +1394,6 @@ module csc_top_tb;
   initial begin
     string tests[$];
     string text;
-    string fault_text;
     int start;
 
     text = "";

@@ -1,4 +1,7 @@
-// Memory BIST run of the top at speed, clean or with stuck SRAM read bits from +sram_fault
+// Memory BIST run of the top at speed, clean or with the SRAM faults of +sram_fault
+// Stuck read bits alone are predicted from their entries. The other fault kinds run as one of the fault cases
+// of tb/csc_top_tb.sv, named by +test=bist_decoder, bist_transition or bist_coupling, with the same faults and
+// the same expected log.
 `timescale 1ns/1ps
 
 module csc_bist_tb;
@@ -142,11 +145,13 @@ module csc_bist_tb;
     rdata = sampled_hrdata;
   endtask
 
-  // stuck read bits, as the SRAM models take them
+  // stuck read bits, as the SRAM models take them, and the number of entries of the other kinds
+  string fault_text = "";
   int fault_slice[$];
   int fault_macro[$];
   int fault_bit[$];
   int fault_value[$];
+  int other_faults = 0;
 
   function automatic void read_faults();
     string faults;
@@ -157,18 +162,87 @@ module csc_bist_tb;
     int comma;
     if (!$value$plusargs("sram_fault=%s", faults))
       return;
+    fault_text = faults;
     while (faults.len() > 0) begin
-      if ($sscanf(faults, "%d:%d:%d:%d", slice, macro, bit_index, value) != 4)
+      if (faults[0] >= "a" && faults[0] <= "z")
+        other_faults++;
+      else if ($sscanf(faults, "%d:%d:%d:%d", slice, macro, bit_index, value) == 4) begin
+        fault_slice.push_back(slice);
+        fault_macro.push_back(macro);
+        fault_bit.push_back(bit_index);
+        fault_value.push_back(value);
+      end else
         $fatal(1, "bist: +sram_fault entry '%s' does not parse", faults);
-      fault_slice.push_back(slice);
-      fault_macro.push_back(macro);
-      fault_bit.push_back(bit_index);
-      fault_value.push_back(value);
       comma = 0;
       while (comma < faults.len() && faults[comma] != ",")
         comma++;
       faults = faults.substr(comma + 1, faults.len() - 1);
     end
+  endfunction
+
+  function automatic logic [31:0] log_entry(input int slice, input int macro, input int address, input int bit_index);
+    return {1'b1, 3'(slice), 4'(macro), 8'(address), 6'(bit_index), 10'(1 << macro)};
+  endfunction
+
+  // The fault cases of tb/csc_top_tb.sv, whose comments derive each entry from March C-. Each failing read fails in
+  // one macro, so the fail count is the number of entries. Here no symbol reaches the buffer before the run but 0,
+  // so the lane bit of bist_transition that cannot fall is still 0 at the start, and only that bench's variant 0
+  // applies.
+  function automatic bit fault_case(input string name, output string faults, output logic [31:0] words[$]);
+    words.delete();
+    case (name)
+      "bist_decoder": begin
+        faults = "a:2:5:67:33,n:5:9:180:0";
+        // bg0: M1, M2, M3, M4
+        words.push_back(log_entry(2, 5, 'h43, 0));
+        words.push_back(log_entry(2, 5, 'h43, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 0));
+        words.push_back(log_entry(2, 5, 'h21, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 0));
+        words.push_back(log_entry(2, 5, 'h21, 0));
+        // bg1: M1, M2, M3, M4, M5
+        words.push_back(log_entry(2, 5, 'h43, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 1));
+        words.push_back(log_entry(2, 5, 'h43, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 1));
+        words.push_back(log_entry(2, 5, 'h21, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 0));
+        words.push_back(log_entry(2, 5, 'h21, 0));
+        words.push_back(log_entry(5, 9, 'hB4, 1));
+      end
+      "bist_transition": begin
+        faults = "t:3:8:200:13:1,t:4:2:90:41:0";
+        // bg0: M2, M3, M4, M5
+        words.push_back(log_entry(3, 8, 'hC8, 13));
+        words.push_back(log_entry(4, 2, 'h5A, 41));
+        words.push_back(log_entry(3, 8, 'hC8, 13));
+        words.push_back(log_entry(4, 2, 'h5A, 41));
+        // bg1: M1, M2, M3, M4, M5
+        words.push_back(log_entry(3, 8, 'hC8, 13));
+        words.push_back(log_entry(4, 2, 'h5A, 41));
+        words.push_back(log_entry(3, 8, 'hC8, 13));
+        words.push_back(log_entry(4, 2, 'h5A, 41));
+        words.push_back(log_entry(3, 8, 'hC8, 13));
+      end
+      "bist_coupling": begin
+        faults = {"c:0:3:10:2:1:30:2:1,c:0:3:30:2:0:20:2:0,c:1:8:64:20:0:224:20:0,",
+                  "c:6:7:17:3:1:49:3:0,c:6:7:49:3:1:33:3:0,c:7:9:240:6:0:144:7:0"};
+        for (int background = 0; background < 2; background++) begin
+          words.push_back(log_entry(0, 3, 'h1E, 2));      // M1
+          words.push_back(log_entry(6, 7, 'h21, 3));      // M2
+          words.push_back(log_entry(1, 8, 'hE0, 20));
+          words.push_back(log_entry(7, 9, 'h90, 7));      // M4 on bg0, M3 on bg1
+          words.push_back(log_entry(6, 7, 'h31, 3));      // M4
+          words.push_back(log_entry(0, 3, 'h14, 2));
+        end
+      end
+      default: begin
+        faults = "";
+        return 1'b0;
+      end
+    endcase
+    return 1'b1;
   endfunction
 
   // Expected results of March C- over both backgrounds: the fail count, the log entries and their number.
@@ -234,9 +308,21 @@ module csc_bist_tb;
     int fail_count;
     longint start_cycle;
     longint cycles;
+    string test;
+    string faults;
 
     read_faults();
-    predict(fail_count, log_words);
+    if ($value$plusargs("test=%s", test)) begin
+      if (!fault_case(test, faults, log_words))
+        $fatal(1, "bist: no fault case %s", test);
+      if (fault_text != faults)
+        fail($sformatf("%s is derived for +sram_fault=%s, the run has '%s'", test, faults, fault_text));
+      fail_count = log_words.size();
+    end else begin
+      if (other_faults > 0)
+        $fatal(1, "bist: the fault kinds other than stuck read bits need +test=NAME of their fault case");
+      predict(fail_count, log_words);
+    end
     expected_status = {16'(fail_count), 3'b000, 5'(log_words.size()), 5'b00000, 1'b0, fail_count != 0, 1'b1};
 
     // Both resets fall after time 0, so the reset synchronizers see an edge.
@@ -277,6 +363,8 @@ module csc_bist_tb;
       access(1'b0, ADDR_BIST_LOG + 12'(4 * i), 32'h0, data);
       if (i == 0 && data[31])
         $display("bist: first log entry %s", entry_text(data));
+      else if (data[31] && test != "")
+        $display("bist: log entry %0d %s", i, entry_text(data));
       if (data !== expected)
         fail($sformatf("BIST_LOG[%0d] %h (%s), expected %h (%s)", i, data, entry_text(data), expected,
                        entry_text(expected)));
@@ -284,11 +372,12 @@ module csc_bist_tb;
 
     // verdict
     if (failures == 0) begin
-      $display("PASS: bist, %0d core cycles, fail %b, %0d log entries, fail count %0d, %0d stuck bits injected",
-               cycles, status[1], status[12:8], status[31:16], fault_slice.size());
+      $display("PASS: %s, %0d core cycles, fail %b, %0d log entries, fail count %0d, %0d stuck bits and %0d %s",
+               (test != "") ? test : "bist", cycles, status[1], status[12:8], status[31:16], fault_slice.size(),
+               other_faults, "other faults injected");
       $finish;
     end else begin
-      $display("FAIL: bist, %0d failures", failures);
+      $display("FAIL: %s, %0d failures", (test != "") ? test : "bist", failures);
       $fatal(1, "bist failed");
     end
   end
