@@ -16,6 +16,8 @@ FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= slow fast
 FLAT_PATHS ?= 10
 FLAT_PORT_ARRIVAL_MAX ?= 20
+FLAT_PORT_SETUP_MIN ?= 25
+FLAT_PORT_HOLD_MIN ?= 10
 FLAT_WALL ?= 600
 FLAT_SDC ?= constraints/csc_top.sdc
 FLAT_TOP_OUT ?= build/signoff/csc_top
@@ -74,8 +76,8 @@ flat-timing: $(FLAT_SUMMARIES)
 	done; } > $(FLAT_WORK)/summary.txt || status=2; \
 	cat $(FLAT_WORK)/summary.txt; \
 	if [ $$status = 2 ]; then echo "flat timing: FAIL, a session did not finish"; \
-	elif [ $$status = 1 ]; then echo "flat timing: FAIL, negative slack"; \
-	elif grep -q " VIOLATED " $(FLAT_WORK)/summary.txt; then echo "flat timing: negative slack reported only (FLAT_REPORT_ONLY=1)"; \
+	elif [ $$status = 1 ]; then echo "flat timing: FAIL, negative slack, or a port path margin or port register arrival missed"; \
+	elif grep -q " VIOLATED " $(FLAT_WORK)/summary.txt; then echo "flat timing: violations reported only (FLAT_REPORT_ONLY=1)"; \
 	else echo "flat timing: PASS"; fi; \
 	exit $$status
 
@@ -92,7 +94,8 @@ $(FLAT_WORK)/$(1)_$(2)/summary.txt: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(
 	FLAT_LIB_FILES="$(call CORNER_LIB_FILES,$(FLAT_KIT_$(2)))" FLAT_SRAM_LIBS="$(SRAM_LIBS)" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_SLICE_SPEF=$(call flat_slice_spef,$(2)) \
-	FLAT_SDC=$(FLAT_SDC) FLAT_PATHS=$(FLAT_PATHS) FLAT_PORT_ARRIVAL_MAX=$(FLAT_PORT_ARRIVAL_MAX) FLAT_THREADS=$(THREADS) FLAT_REPORT_DIR=$$(@D) \
+	FLAT_SDC=$(FLAT_SDC) FLAT_PATHS=$(FLAT_PATHS) FLAT_PORT_ARRIVAL_MAX=$(FLAT_PORT_ARRIVAL_MAX) \
+	FLAT_PORT_SETUP_MIN=$(FLAT_PORT_SETUP_MIN) FLAT_PORT_HOLD_MIN=$(FLAT_PORT_HOLD_MIN) FLAT_THREADS=$(THREADS) FLAT_REPORT_DIR=$$(@D) \
 	timeout $(FLAT_WALL) $(PNR_RUN) flow/flat_timing.tcl > $$(@D)/flat.log 2>&1 \
 		|| { echo "flat timing $(1) $(2): exit $$$$?, see $$(@D)/flat.log"; tail -n 5 $$(@D)/flat.log; \
 			rm -f $$@; }; \
