@@ -171,10 +171,15 @@ if {![dict size $arrival]} {
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
 
 set port_groups {}
+set port_ends {}
 foreach port [get_ports -filter "direction == input" cpr_*] {
   foreach end [get_fanout -from $port -endpoints_only -flat] {
     dict set port_groups cpr_inputs [get_full_name [get_cells -of_objects $end]] 1
+    lappend port_ends $end
   }
+}
+foreach port [get_ports -filter "direction == output" {cpr_* fec_*}] {
+  lappend port_ends $port
 }
 foreach {group pattern} {cpr_outputs cpr_* fec_outputs fec_*} {
   foreach port [get_ports -filter "direction == output" $pattern] {
@@ -223,15 +228,39 @@ foreach group {cpr_inputs cpr_outputs fec_outputs} {
   lappend lines [format "%-11s %5d registers, %+.1f to %+.1f ps from the mean, mean %+.1f ps, %s %.0f ps" $group \
     [llength $offsets] $low $high [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $verdict $arrival_max]
 }
+# Port path margins
+# The CPR and FEC port paths keep FLAT_PORT_SETUP_MIN of setup at the slow corner and FLAT_PORT_HOLD_MIN of
+# hold at the fast one, in every mode.
+set port_setup 1e30
+set port_hold 1e30
+foreach end $port_ends {
+  foreach {side name} {max port_setup min port_hold} {
+    set slack [get_property $end slack_$side]
+    if {![string is double -strict $slack]} {
+      error "no $side slack at the port path endpoint [get_full_name $end]"
+    }
+    set $name [expr {min([set $name], $slack)}]
+  }
+}
+if {$corner eq "slow"} {
+  set port_check [list setup $port_setup $::env(FLAT_PORT_SETUP_MIN)]
+} else {
+  set port_check [list hold $port_hold $::env(FLAT_PORT_HOLD_MIN)]
+}
+lassign $port_check port_side port_slack port_min
+set port_margin_failed [expr {$port_slack < $port_min}]
+lappend lines [format "port paths  %5d endpoints, setup %.1f ps, hold %.1f ps; %s %s %.0f ps" [llength $port_ends] \
+  $port_setup $port_hold $port_side [expr {$port_margin_failed ? "UNDER" : "at least"}] $port_min]
+
 set report [open $report_dir/arrivals.txt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
 # Summary
-set verdict [expr {$violated || $arrival_failed ? "VIOLATED" : "MET"}]
-set line [format "%-5s %-4s  %s  %s  port registers %+.1f to %+.1f ps  (%s parasitics, %s clocks)  %s" $mode $corner \
-  {*}$figures $port_low $port_high $::env(FLAT_PARASITICS) $clocks $verdict]
+set verdict [expr {$violated || $arrival_failed || $port_margin_failed ? "VIOLATED" : "MET"}]
+set line [format "%-5s %-4s  %s  %s  port paths %s %.1f ps, port registers %+.1f to %+.1f ps  (%s parasitics, %s clocks)  %s" \
+  $mode $corner {*}$figures $port_side $port_slack $port_low $port_high $::env(FLAT_PARASITICS) $clocks $verdict]
 puts $line
 set summary [open $report_dir/summary.txt w]
 puts $summary $line
