@@ -84,11 +84,15 @@ ci: test
 top-final: $(TOP)/synth.v slice-final
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v place cts grt route final
 
-# Every step runs even where an earlier one fails, and any failure fails the target.
+# Every step runs even where an earlier one fails, and any failure fails the target. The sign-off command runs
+# in its release form, and writes its figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release --record
 signoff: slice-final top-final
 	status=0; \
-	signoff run signoff/csc_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/csc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/csc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/csc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v sram-slack || status=1; \
+	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v port-slack || status=1; \
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v check || status=1; \
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v check || status=1; \
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v vt-share || status=1; \

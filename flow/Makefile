@@ -37,7 +37,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place cts grt route final picture eco check vt-share sram-slack layout-check abstract views view-session paths doc-picture routed-picture bump-feeds pin-table clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture eco check vt-share sram-slack port-slack port-slack-session layout-check abstract views view-session paths doc-picture routed-picture bump-feeds pin-table clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -123,13 +123,20 @@ view-session:
 $(OUT)/$(LEVEL).lef: $(OUT)/$(VIEW_SOURCE).odb $(ABSTRACT_SCRIPT)
 	$(RUN) $(ABSTRACT_SCRIPT) 2>&1 | tee $(LOGS)/abstract.log
 
-# a small picture of the placed level for the documents
+# a small picture of each level for the documents: where the cells sit and, at the top, the clock tree
+# The viewer reads DEF only (the router's databases are of a later revision), and of the flow's DEFs only the
+# routed one holds the top's clock tree. PICTURE_CELL_GRID is the cell map's grid in um.
 DOC_PICTURE ?= $(ROOT_DIR)/doc/img/$(LEVEL)_placed.png
-DOC_PICTURE_RESOLUTION ?= 0.5
-doc-picture: $(OUT)/5_dpl.odb
-	mkdir -p $(dir $(DOC_PICTURE))
-	PICTURE_FILE=$(DOC_PICTURE) PICTURE_RESOLUTION=$(DOC_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+DOC_PICTURE_STAGE ?= $(if $(filter csc_top,$(LEVEL)),final,5_dpl)
+DOC_PICTURE_CLOCK ?= $(if $(filter csc_top,$(LEVEL)),1,0)
+DOC_PICTURE_RESOLUTION ?= $(if $(filter csc_top,$(LEVEL)),0.4,0.25)
+DOC_PICTURE_GRID ?= $(if $(filter csc_top,$(LEVEL)),2,1)
+doc-picture: $(OUT)/$(DOC_PICTURE_STAGE).odb
+	mkdir -p $(dir $(DOC_PICTURE)) $(LOGS)
+	PICTURE_FILE=$(DOC_PICTURE) PICTURE_RESOLUTION=$(DOC_PICTURE_RESOLUTION) PICTURE_STAGE=$(DOC_PICTURE_STAGE) \
+		PICTURE_CELL_GRID=$(DOC_PICTURE_GRID) PICTURE_CLOCK=$(DOC_PICTURE_CLOCK) QT_QPA_PLATFORM=offscreen \
 		$(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
+	test -f $(DOC_PICTURE)
 
 # the routed level, with its signal wires; the slice is drawn finer, being a quarter of the top's height
 ROUTED_PICTURE_RESOLUTION ?= $(if $(filter csc_slice,$(LEVEL)),0.2,0.5)
@@ -163,6 +170,22 @@ sram-slack: export SRAM_SLACK_NETLIST := $(SRAM_SLACK_RUN)/layout/final.v
 sram-slack: export SRAM_SLACK_SPEF := $(SRAM_SLACK_RUN)/parasitics/SS.spef
 sram-slack:
 	$(RUN) $(FLOW_DIR)/sram_slack.tcl 2>&1 | tee $(LOGS)/sram_slack.log
+
+# worst CPR and FEC port paths of the routed top in every mode, setup at SS and hold at FF, from the sign-off
+# run's netlist and parasitics with the slices' views, one session a corner
+PORT_SLACK_RUN ?= $(BUILD_DIR)/signoff/$(LEVEL)
+PORT_SLACK_SETUP_MIN ?= 25
+PORT_SLACK_HOLD_MIN ?= 10
+port-slack:
+	LIB_CORNER=SS $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) port-slack-session
+	LIB_CORNER=FF $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) port-slack-session
+port-slack-session: export PORT_SLACK_NETLIST := $(PORT_SLACK_RUN)/layout/final.v
+port-slack-session: export PORT_SLACK_SPEF := $(PORT_SLACK_RUN)/parasitics/$(LIB_CORNER).spef
+port-slack-session: export PORT_SLACK_PORTS := cpr_* fec_*
+port-slack-session: export PORT_SLACK_SETUP_MIN := $(PORT_SLACK_SETUP_MIN)
+port-slack-session: export PORT_SLACK_HOLD_MIN := $(PORT_SLACK_HOLD_MIN)
+port-slack-session:
+	$(RUN) $(FLOW_DIR)/port_slack.tcl 2>&1 | tee $(LOGS)/port_slack_$(LIB_CORNER).log
 
 # SLVT share of the routed level's kit cells, against the specification's limit of 25% a level
 SLVT_SHARE_MAX ?= 25
