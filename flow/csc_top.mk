@@ -90,20 +90,22 @@ export HELD_GROUPS = $(foreach row,$(STAGE_REGION_ROWS),row$(row)_stages)
 # so their window narrows as the tree grows. LVT buffers keep the tree about 80 ps shorter at SS than RVT.
 export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_L)
 export SETUP_SLACK_MARGIN = 10
-# Flat timing, whose mean arrival counts the slices' registers, reads about 6 ps less hold on the CPR inputs than
-# the top alone. Repair aims at 14 ps, and the ECO below spends what is left over on setup.
-export HOLD_SLACK_MARGIN = 14
+# Flat timing on the sign-off extraction reads the CPR inputs' hold about 10 ps lower than these stages do, so
+# repair aims at 19 ps, and the ECO below spends what is left over on setup.
+export HOLD_SLACK_MARGIN = 19
 # The test enable's tree broke the slew limit at sign-off (404 ps against 320) while the flow saw none.
 export CASE_FREE_PORTS = scan_en test_mode
 
 # ECO on the routed database
 # The CPR inputs' hold buffers are sized on estimated wires, and their window is narrow, so the port paths are
-# balanced on the extracted wires by threshold swaps. The targets leave room for flat timing, which found both
-# sides about 6 ps worse than the top alone.
+# balanced on the extracted wires by threshold swaps. The targets leave room for flat timing on the sign-off
+# extraction, which read setup about 2 ps and hold about 10 ps lower than this stage (28.7 and 5.6 ps against
+# 31.0 and 16.0 ps on one layout): about 6 ps of the hold because its mean arrival counts the slices'
+# registers, and the rest from the extraction.
 export FINAL_SOURCE = 9_eco
 export ECO_PORTS = cpr_* fec_*
 export ECO_SETUP_TARGET = 31
-export ECO_HOLD_TARGET = 16
+export ECO_HOLD_TARGET = 21
 
 # GDS: each slice's own layout
 export BLOCK_GDS_FILES = $(WORK_DIR)/csc_slice/final.gds

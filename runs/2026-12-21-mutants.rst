@@ -37,11 +37,20 @@ Coverage passed. Each survivor got a better test, and the second run caught 28 o
      - in_sync not ignored once synced
      - ``lag``: a net lag when in_sync repeats
 
-Two survivors stay listed, because no test can see them at the specified clocks:
+One survivor stays listed, because no test can see it at the specified clocks:
 
 * 18, the armed synchronizer's first stage stuck at 1. At 1 ns and 2.5 ns the synchronized armed bit never
   arrives later than the core-reset flag, so the first normal access after a core reset does not move.
   This rests on reasoning and on one probe run with the armed input tied to 1 at the bench's clock phase.
-* 20, a delay-buffer collar's BIST write enable stuck at 1. The extra writes fall on read cycles and write the
-  value that the read expects, and the SRAM models can inject stuck read bits only, which the extra writes
-  cannot change.
+
+Mutant 20 at the top (a delay-buffer collar's BIST write enable stuck at 1), and the same change in the
+slice's own draw (102 there, ``u_bist.collar_we_low`` stuck at 1), were first listed here as undetectable,
+because the extra writes fall on read cycles and write the value that the read expects, and the SRAM
+models could inject stuck read bits only. The models now also inject decoder, transition and coupling
+faults. A March C- reference in Python tried 19,398
+single faults on a 128x64 macro, every alias pair, lost address and transition fault and a random draw of
+couplings, and none of them changes any result when the collar also writes on read cycles, so the argument
+holds for single faults. It fails for linked couplings, where the extra write's transition sets off the
+second coupling: the bench run ``test=bist_coupling`` holds two linked pairs, one of them in slice 6, lane
+7, and catches both mutants (14 fail-log entries against 12 at the top, 16 against 12 in the slice). In a
+trial sign-off run with that run list the top caught 29 of 30 and 20 of 20, the slice 30 of 30 and 20 of 20.
