@@ -85,8 +85,9 @@ top-final: $(TOP)/synth.v slice-final
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v place cts grt route final
 
 # Every step runs even where an earlier one fails, and any failure fails the target. The sign-off command runs
-# in its release form, and writes its figures to runs/signoff.csv.
-SIGNOFF_FLAGS ?= --release --record
+# in its release form, which compares its figures with runs/signoff.csv: a layout that moves them is first
+# judged by a whole run of each level with --record.
+SIGNOFF_FLAGS ?= --release
 signoff: slice-final top-final
 	status=0; \
 	signoff run signoff/csc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
