@@ -100,9 +100,22 @@ foreach line [split $report \n] {
     continue
   }
   set driver [string trim $line]
-  set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {$net eq "" || [llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+  set iterm [$block findITerm $driver]
+  if {$iterm eq "NULL"} {
+    fail "$driver is unannotated and is no instance pin"
+    continue
+  }
+  set net [$iterm getNet]
+  set loads 0
+  if {$net ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+  }
+  if {$loads} {
     fail "$driver drives loads without parasitics"
   } else {
     incr unloaded
