@@ -18,16 +18,16 @@ csc_slice,wire_length_um,133545
 csc_top,bench_bist_cycles,5153
 csc_top,bench_latency_cycles,263
 csc_top,bench_symbols_per_cycle,64
-csc_top,cell_area_um2,9178.2
+csc_top,cell_area_um2,9488.88
 csc_top,core_area_um2,171883
 csc_top,die_area_um2,171998
 csc_top,excepted_endpoints,1916
 csc_top,exceptions,13
-csc_top,hold_slack_ns,0.004244
+csc_top,hold_slack_ns,0.011135
 csc_top,max_delays_ns,37
 csc_top,period_ns,1
-csc_top,power_mw,379.387
-csc_top,setup_slack_ns,0.006378
+csc_top,power_mw,381.078
+csc_top,setup_slack_ns,0.023917
 csc_top,synth_cells,31901
 csc_top,timed_endpoints,97059
-csc_top,wire_length_um,2.45607e+06
+csc_top,wire_length_um,2.4505e+06
