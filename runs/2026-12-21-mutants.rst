@@ -52,5 +52,6 @@ single faults on a 128x64 macro, every alias pair, lost address and transition f
 couplings, and none of them changes any result when the collar also writes on read cycles, so the argument
 holds for single faults. It fails for linked couplings, where the extra write's transition sets off the
 second coupling: the bench run ``test=bist_coupling`` holds two linked pairs, one of them in slice 6, lane
-7, and catches both mutants (14 fail-log entries against 12 at the top, 16 against 12 in the slice). In a
-trial sign-off run with that run list the top caught 29 of 30 and 20 of 20, the slice 30 of 30 and 20 of 20.
+7, and catches both mutants (14 fail-log entries against 12 at the top, 16 against 12 in the slice).
+With that run list the whole sign-off runs top-signoff-7 and slice-signoff-7 caught 29 of 30 and 20 of 20
+at the top (18 left) and 30 of 30 and 20 of 20 in the slice.

@@ -259,3 +259,143 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - 0 outside the stock rules (357 windows)
      - top cells 9,178.2 um², IR 1.47% / 1.61%, 379.4 mW
      - `whole sign-off of the top <2026-12-22-top-signoff.rst>`_
+   * - ECO on top-route-7
+     - csc_top
+     - ECO from the routed database's timing (port paths to 31 ps setup, 16 ps hold)
+     - port paths +31.0 (flow)
+     - 0
+     - port paths +12.0 (flow)
+     - n/a
+     - not run
+     - flat on the flow's extraction +25.2 / +9.7
+     - `CPR input window <2026-12-22-cpr-window.rst>`_
+   * - top-route-8
+     - csc_top
+     - GDS; slice rebuilt with the SRAM reserve in bist; ECO 31 / 16
+     - port paths +31.0 (flow)
+     - 0
+     - port paths +15.4 (flow)
+     - n/a
+     - 0 router markers
+     - flat on the flow's extraction +28.9 / +9.6
+     - `CPR input window <2026-12-22-cpr-window.rst>`_
+   * - top-route-9
+     - csc_top
+     - GDS; repair hold margin 14 ps
+     - port paths +31.0 (flow)
+     - 0
+     - port paths +16.0 (flow)
+     - n/a
+     - 0 router markers
+     - flat on the sign-off extraction +28.7 / +5.6, 137 CPR inputs under 10 ps
+     - `CPR input window <2026-12-22-cpr-window.rst>`_
+   * - top-route-10
+     - csc_top
+     - GDS, final layout; repair hold margin 19 ps, ECO 31 / 21, 2,932 swaps
+     - port paths +26.0 (flow)
+     - 0
+     - port paths +17.0 (flow)
+     - n/a
+     - 0 router markers
+     - 72,932 kit cells, SLVT 10.3%; flat +26.0 / +6.9, 34 CPR inputs under 10 ps
+     - `CPR input window <2026-12-22-cpr-window.rst>`_
+   * - top-route-11
+     - csc_top
+     - GDS; repair hold margin 14 ps, ECO 31 / 18 (not kept)
+     - port paths +28.1 (top alone)
+     - 0
+     - port paths +12.4 (top alone)
+     - n/a
+     - 0 router markers
+     - flat on the sign-off extraction +27.5 / +5.6, 133 CPR inputs under 10 ps
+     - `CPR input window <2026-12-22-cpr-window.rst>`_
+   * - slice-signoff-6
+     - csc_slice
+     - whole sign-off run with --record on the slice with the SRAM reserve in bist: SIGNOFF PASS, 28 checks, goals included
+     - +44.8 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - n/a
+     - 0 outside the stock rules
+     - cells 3,009.3 um², IR 0.60% / 0.56%, 39.33 mW
+     - `CPR input window <2026-12-22-cpr-window.rst>`_
+   * - top-signoff-6
+     - csc_top
+     - sign-off run of the top on top-route-10 with every check but drc, mutants, coverage and gatesim; cut off by the end of its session after 19 checks had passed, so it has no verdict; its extraction served port-slack and routed_10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - port paths +25.1 / +13.2 (``port-slack``)
+     - `CPR input window <2026-12-22-cpr-window.rst>`_
+   * - routed_10
+     - both
+     - flat timing of top-route-10 on both levels' sign-off extraction: every mode met
+     - +26.0 (flat)
+     - 0
+     - +6.9 (flat)
+     - n/a
+     - n/a
+     - 34 CPR inputs under the 10 ps hold margin; port registers within −7.1 to +10.6 ps of the mean
+     - `CPR input window <2026-12-22-cpr-window.rst>`_
+   * - slice-signoff-7
+     - csc_slice
+     - whole sign-off run with --record on the rebuilt slice (same files as slice-signoff-6): SIGNOFF PASS, 28 checks
+     - +44.8 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - n/a
+     - 0 outside the stock rules
+     - cells 3,009.3 um², IR 0.60% / 0.56%, 39.33 mW
+     - `Release 1.0 <2026-12-22-release.rst>`_
+   * - top-signoff-7
+     - csc_top
+     - whole sign-off run with --record on top-route-10: 28 checks passed, levels failed because it ran beside slice-signoff-7 and started before that run had judged the slice, so its power counts no slice
+     - +23.9 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - n/a
+     - 0 outside the stock rules (357 windows)
+     - top cells 9,488.9 um², 66.5 mW without the slices
+     - `Release 1.0 <2026-12-22-release.rst>`_
+   * - top-signoff-7b
+     - csc_top
+     - power and levels again with --record, after slice-signoff-7: levels passes, power 381.1 mW with the eight slices
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 381.1 mW
+     - `Release 1.0 <2026-12-22-release.rst>`_
+   * - top-drc-3
+     - csc_top
+     - DRC alone with --seed 3 on top-route-10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 outside the stock rules (357 windows, 182 not judged before)
+     - 654 distinct windows with release-1.0 and top-drc-4
+     - `Release 1.0 <2026-12-22-release.rst>`_
+   * - top-drc-4
+     - csc_top
+     - DRC alone with --seed 4 on top-route-10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 outside the stock rules (357 windows, 115 not judged before)
+     - same
+     - `Release 1.0 <2026-12-22-release.rst>`_
+   * - release-1.0
+     - both
+     - clean clone of 91f0607: make signoff and make handoff; SIGNOFF PASS at both levels in the release form, every own script passes but flat timing (hold 6.9 ps against the 10 ps margin)
+     - slice +44.8, top +23.9 (sign-off)
+     - 0
+     - slice +9.8, top +11.1 (sign-off)
+     - n/a
+     - 0 outside the stock rules
+     - same files as top-route-10; IR top 1.50% / 1.69%, 381.1 mW
+     - `Release 1.0 <2026-12-22-release.rst>`_
