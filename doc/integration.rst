@@ -405,9 +405,9 @@ clock-to-output and the wire to our pins.
 The slice's figures come from slice-signoff-7 and the top's from top-signoff-7. The mean and the skew are
 taken over the clock sinks of every register (4,233 in the slice, 13,529 on ``clk`` and 96 on ``hclk`` at
 the top) in ``timing/func/CORNER/sta.tsv`` of each run. The SS mean equals ``clock_latency_ns`` of the
-run's ``report.json``, and the report's ``clock_skew_ns`` equals the largest skew of the three corners (SS in the
-slice, FF at the top). The port register figures are the clocks check of each run. The clock-pin slew at TT
-is at most 30.6 ps in the slice and 33.0 ps at the top (limit 60 ps).
+run's ``report.json``, and the report's ``clock_skew_ns`` equals the largest skew of the three corners (SS
+in the slice, FF at the top). The port register figures are the clocks check of each run. The clock-pin
+slew at TT is at most 30.6 ps in the slice and 33.0 ps at the top (limit 60 ps).
 
 CPR window
 ----------
@@ -461,6 +461,7 @@ A CPR that launches its outputs later than the 650 ps budget, or changes them be
 edge, breaks this window. In flat timing 34 capture registers stay under the 10 ps hold margin, the worst at
 6.9 ps. They sit behind chains of RVT buffers that the ECO left alone, and each needs 1 to 3 ps more hold at
 FF (*Skalica-CSC*, section *What is open*).
+
 
 SRAMs
 =====
@@ -554,8 +555,8 @@ a feed point, which gives 100 VDD bumps with 200 feed points and 95 VSS bumps wi
 ``doc/csc_top_bumps.csv`` lists every bump with its feed points. It is written by
 ``make -f flow/Makefile LEVEL=csc_top bump-feeds`` from the routed layout, and with ``FEED_CHECK=--check``
 the same command fails where the table or the sign-off configuration no longer matches the layout. The
-check passes on the final layout (top-route-10). A chip whose bumps stand elsewhere must run the top's IR analysis
-again with its own feed points.
+check passes on the final layout (top-route-10). A chip whose bumps stand elsewhere must run the top's IR
+analysis again with its own feed points.
 
 The 3% static drop allowed a rail is shared as 1% inside the slice and 2% at the top, because the drops of
 the two levels add.
@@ -634,8 +635,10 @@ Scan chains
 
 The chains are stitched in the layout, so the routed netlist is the one to generate patterns from (the RTL
 ties ``scan_out`` to 0). Slice s uses the top's chains 6s to 6s + 5, its chain c on ``scan_in[6s + c]`` and
-``scan_out[6s + c]``. The top's own chains are 48 to 63. Every chain ends on a register that the reset sets,
-so ``scan_out`` is known after reset outside shift mode too. The lengths are those of the chain files of
+``scan_out[6s + c]``. The top's own chains are 48 to 63. Every slice chain and the top's hclk chain end on a
+register that the reset sets. The top's clk chains end on capture, spine and counter registers, and the
+four-state reset check on the assembled routed top (5,001 checks, ``scan_out`` among the outputs) found
+``scan_out`` known after reset outside shift mode. The lengths are those of the chain files of
 top-route-10 (``scan_chains.txt`` of each level).
 
 .. list-table:: Scan chains
@@ -684,8 +687,8 @@ top-route-10 (``scan_chains.txt`` of each level).
      - ``u_ahb.state[1]``
 
 The assembled block has 64 chains and 47,483 scan flops, at most 902 to a chain against the limit of 1,000.
-``make gatesim`` on the routed netlists of top-route-10 (release-1.0) shifted every chain of the slice (757 cycles), of
-the top with stand-ins for the slices and of the assembled top (1,126 cycles each).
+``make gatesim`` on the routed netlists of top-route-10 (release-1.0) shifted every chain of the slice (757
+cycles), of the top with stand-ins for the slices and of the assembled top (1,126 cycles each).
 
 Memory BIST
 -----------
@@ -783,8 +786,9 @@ These figures are estimates or rest on checks that were not made in full:
   device. At the top the slices' GDS was traced to their pins and not checked inside.
 - The kit has no antenna rules, so no antenna check was run.
 - The slice's DRC ran on 36 of its 133 windows (release-1.0). The top's ran on 654 of 1,782 in three
-  draws on the final layout (release-1.0, top-drc-3, top-drc-4), and the other 1,128 have not been run. Markers in the rules that stock blocks break too (11 rules in the slice, 13 at the top)
-  are not judged.
+  draws on the final layout (release-1.0, top-drc-3, top-drc-4), and the other 1,128 have not been run.
+  Markers in the rules that stock blocks break too (12 rules in the slice, 13 at the top, slice-signoff-7
+  and top-signoff-7) are not judged.
 - Clock nets with a non-default routing rule were checked against the LEF's spacing, not the rule's.
 - The IR analysis is static, and no dynamic drop or electromigration analysis was run.
 - Power is analysed on one workload at TT with zero-delay activity, so glitch power is left out.
@@ -792,6 +796,14 @@ These figures are estimates or rest on checks that were not made in full:
   ``scan_out`` out. At the top 5 of 45,901 compare points rest on 20,000 random cycles (release-1.0).
 - The crossings check lists the static ``scan_in`` entry with its reason, without verifying it, and does not
   search shift mode. ``rst_n`` and ``hresetn`` are timed by their bound alone, with no port budget.
+- The slice's mutant draw set control mutant 106 aside by the sign-off command's rule, without proof, and
+  drew another in its place (slice-signoff-7). The rule sets aside mutants that change only a RAM's idle
+  pins, unused reads, word order or scan mode.
+- The sign-off timing of the top reads 23.9 ps of setup at SS on ``cpr_sym[1038]`` to
+  ``u_south.capture[1134]``, under the 25 ps that this block holds its port paths to, where the port path
+  session on the same netlist and extraction reads 25.1 ps at the same endpoint (section *CPR window*). At
+  FF the two read 13.9 and 13.2 ps of hold at ``u_south.capture[264]``. The difference has not been
+  explained.
 
 The open items of the design are these (*Skalica-CSC*, section *What is open*):
 
@@ -801,8 +813,10 @@ The open items of the design are these (*Skalica-CSC*, section *What is open*):
 - One mutant survives that no test can see at the specified clocks (runs record *Mutants*), mutant 18 on
   the armed synchronizer's first stage. It is noted again by release-1.0.
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
-  corner. The collar paths inside the slices are covered by the slice's own bist-mode timing and by flat
-  timing in bist mode.
+  corner. The collar paths inside the slices are timed in bist mode by the slice's own sign-off
+  (slice-signoff-7) and by flat timing (routed_10), which met every mode.
+- The SRAM timing and power rest on the kit's typical-only fakeram views and abstracts, and the fakeram
+  cells are empty in the GDS (section *SRAMs*). The power and the IR drops are therefore estimates.
 - The top's DRC has judged 654 of the die's 1,782 windows on the final layout, in three draws. The rest
   have not been run.
 

@@ -96,6 +96,12 @@ from here on. Changes since the freeze:
 - The top's DRC has judged 654 of the die's 1,782 windows on the final layout, in three draws; the
   rest have not been run.
 - The SRAM figures rest on the kit's typical-only fakeram abstracts, and the fakeram cells are empty in the GDS.
+- The sign-off command's own timing reads +23.9 ps of setup at SS on the CPR input path `cpr_sym[1038]` to
+  `u_south.capture[1134]` (and 13.9 ps of hold on `u_south.capture[264]`), where our port path script reads
+  25.1 and 13.2 ps on the same extraction. So the 25 ps setup margin is missed by 1.1 ps in the top's
+  sign-off run. The cause of the difference between the two timers has not been found.
+- The port register figures of 11.7 ps (slice) and 11.5 ps (top) in the table are the sign-off command's worst
+  over every mode, which is the shift mode; in func the worst port register is 8.4 ps from its mean.
 
 ## Hand-off
 
