@@ -19,6 +19,7 @@
     "rtl/csc_north_port.sv",
     "rtl/csc_spine_row.sv",
     "rtl/csc_ahb_slave.sv",
+    "rtl/csc_revision.sv",
     "rtl/csc_reg_bank.sv",
     "rtl/csc_bist_ctrl.sv",
     "rtl/csc_top.sv"

@@ -39,7 +39,8 @@ module csc_reg_bank (
   input  logic [31:0]     bist_read_word
 );
 
-  localparam logic [31:0] ID = 32'h4353_4301;
+  // ID: part number 0x4353_43 and the revision from its tie cells
+  localparam logic [23:0] PART = 24'h4353_43;
 
   // word addresses
   localparam logic [9:0] ADDRESS_ID          = 10'h000;
@@ -49,6 +50,7 @@ module csc_reg_bank (
   localparam logic [9:0] ADDRESS_BIST_CTRL   = 10'h008;
   localparam logic [9:0] ADDRESS_BIST_STATUS = 10'h009;
 
+  logic [7:0]            revision;
   logic                  request_sync;
   logic                  start;
   logic                  step_select;
@@ -196,12 +198,17 @@ module csc_reg_bank (
     end
   end
 
+  // revision field of ID
+  csc_revision u_revision (
+    .revision (revision)
+  );
+
   // read data
   always_comb begin
     local_word = '0;
     case (access_address)
       ADDRESS_ID: begin
-        local_word = ID;
+        local_word = {PART, revision};
       end
       ADDRESS_PENALTY: begin
         local_word[9:0] = cfg_pen1;
