@@ -60,8 +60,9 @@ flow_source $platform/setRC.tcl
 # Modules come from rtl/ by file name. At the top the slice stays a black box, instantiated eight times and
 # hardened on its own.
 set packages [lsort [glob -nocomplain rtl/*_pkg.sv]]
+# CSC_KIT_TIES: the revision's bits are kit tie cells (rtl/csc_revision.sv).
 if {$top eq "csc_top"} {
-    read_rtl -top $top -blackbox csc_slice -library_dir rtl {*}$packages rtl/$top.sv
+    read_rtl -top $top -blackbox csc_slice -define CSC_KIT_TIES -library_dir rtl {*}$packages rtl/$top.sv
 } else {
     read_rtl -top $top -library_dir rtl {*}$packages rtl/$top.sv
 }
@@ -81,6 +82,15 @@ read_sdc -read_dir /opt/signoff constraints/$top.sdc
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
     set_dont_touch $gates
+}
+
+# The top's revision tie cells stay, one a bit, so that a metal change can flip a bit.
+if {$top eq "csc_top"} {
+    set ties [get_cells -quiet -hierarchical -filter "full_name =~ *u_revision*"]
+    if {[llength $ties] != 8} {
+        error "expected the eight tie cells of the revision, found [llength $ties]"
+    }
+    set_dont_touch $ties
 }
 
 # Inner stages for the equivalence search, only where asked for. They leave the netlist as it is.
