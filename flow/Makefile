@@ -37,7 +37,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place cts grt route final picture eco check vt-share sram-slack port-slack port-slack-session layout-check abstract views view-session paths doc-picture routed-picture bump-feeds pin-table clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture eco check spare-table vt-share sram-slack port-slack port-slack-session layout-check abstract views view-session paths doc-picture routed-picture bump-feeds pin-table clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -66,18 +66,18 @@ $(OUT)/2_pdn.odb: $(OUT)/1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(PDN_TCL)
 $(OUT)/3_scan.odb: $(OUT)/2_pdn.odb $(FLOW_DIR)/scan_swap.tcl
 	$(RUN) $(FLOW_DIR)/scan_swap.tcl 2>&1 | tee $(LOGS)/3_scan.log
 
-$(OUT)/4_gpl.odb: $(OUT)/3_scan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl
+$(OUT)/4_gpl.odb: $(OUT)/3_scan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_stitch.tcl
 	$(RUN) $(FLOW_DIR)/global_place.tcl 2>&1 | tee $(LOGS)/4_gpl.log
 
-$(OUT)/5_dpl.odb: $(OUT)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/port_buffers.tcl
+$(OUT)/5_dpl.odb: $(OUT)/4_gpl.odb $(FLOW_DIR)/spare_hold.tcl $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/port_buffers.tcl
 	$(RUN) $(FLOW_DIR)/detail_place.tcl 2>&1 | tee $(LOGS)/5_dpl.log
 	test -f $(OUT)/5_dpl.def
 
 # Stages after placement time every mode at SS and FF.
-$(OUT)/6_cts.odb: $(OUT)/5_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
+$(OUT)/6_cts.odb: $(OUT)/5_dpl.odb $(FLOW_DIR)/spare_hold.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
-$(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/port_buffers.tcl
+$(OUT)/7_grt.odb: $(OUT)/6_cts.odb $(FLOW_DIR)/spare_hold.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/port_buffers.tcl
 	$(RUN) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(LOGS)/7_grt.log
 
 $(OUT)/8_drt.odb: $(OUT)/7_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
@@ -88,7 +88,7 @@ $(OUT)/9_eco.odb: $(OUT)/8_drt.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scenes.tcl $(
 	$(RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 
 export FINAL_SOURCE ?= 8_drt
-$(OUT)/final.odb: $(OUT)/$(FINAL_SOURCE).odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
+$(OUT)/final.odb: $(OUT)/$(FINAL_SOURCE).odb $(FLOW_DIR)/spare_hold.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/final.log
 	test -f $(OUT)/final.spef
 
@@ -179,6 +179,10 @@ PORT_SLACK_HOLD_MIN ?= 10
 port-slack:
 	LIB_CORNER=SS $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) port-slack-session
 	LIB_CORNER=FF $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) port-slack-session
+# Sign-off times the ports in OpenROAD, and so does this check. The router's own timer reads the clock tree up to
+# 0.2 ps apart, which can make another register the reference of the input delays: on release 1.0 it read the
+# worst CPR input 1.2 ps better at SS and 0.7 ps worse at FF than sign-off.
+port-slack-session: PNR := openroad
 port-slack-session: export PORT_SLACK_NETLIST := $(PORT_SLACK_RUN)/layout/final.v
 port-slack-session: export PORT_SLACK_SPEF := $(PORT_SLACK_RUN)/parasitics/$(LIB_CORNER).spef
 port-slack-session: export PORT_SLACK_PORTS := cpr_* fec_*
@@ -192,12 +196,20 @@ SLVT_SHARE_MAX ?= 25
 vt-share: $(OUT)/final.v
 	$(PYTHON) $(FLOW_DIR)/vt_share.py $(OUT)/final.v --max-slvt $(SLVT_SHARE_MAX)
 
+# table of the spare cells from the routed DEF, checked against the placed one; SPARE_CHECK=--check fails where the
+# committed table differs from the layout
+SPARE_TABLE = $(ROOT_DIR)/doc/spares_$(LEVEL).csv
+spare-table: $(OUT)/final.def $(OUT)/5_dpl.def
+	$(PYTHON) $(FLOW_DIR)/spare_table.py --routed $(OUT)/final.def --placed $(OUT)/5_dpl.def \
+		--kinds "$(SPARE_KINDS)" --csv $(if $(SPARE_CHECK),$(OUT)/spares.csv,$(SPARE_TABLE)) 2>&1 | tee $(LOGS)/spare_table.log
+	$(if $(SPARE_CHECK),cmp $(OUT)/spares.csv $(SPARE_TABLE))
+
 # supply feed points of the sign-off configuration and the bump table, from the routed top's M9 straps
 # FEED_CHECK=--check fails where the committed files differ from the layout.
 FEED_DEF ?= $(OUT)/final.def
 bump-feeds:
 	$(PYTHON) $(FLOW_DIR)/bump_feeds.py $(FEED_DEF) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --origin $(BUMP_ORIGIN) \
-		--toml $(ROOT_DIR)/signoff/$(LEVEL).toml --table $(ROOT_DIR)/doc/$(LEVEL)_bumps.csv $(FEED_CHECK)
+		--toml $(ROOT_DIR)/signoff/$(LEVEL)$(if $(filter csc_top,$(LEVEL)),_block).toml --table $(ROOT_DIR)/doc/$(LEVEL)_bumps.csv $(FEED_CHECK)
 
 # pin table of the routed level for the integration notes
 PIN_TABLE_DEF ?= $(OUT)/final.def
@@ -205,6 +217,50 @@ PIN_TABLE ?= $(ROOT_DIR)/doc/pins_$(LEVEL).rst
 pin-table:
 	$(PYTHON) $(FLOW_DIR)/pin_table.py $(PIN_TABLE_DEF) --output $(PIN_TABLE) \
 		--command "make -f flow/Makefile LEVEL=$(LEVEL) pin-table"
+
+# Metal-only ECO on the routed level: the edits in ECO_CHANGES reconnect pins of cells already placed (spares),
+# and only the nets they touch are routed again. The base layout (ECO_BASE) is read and never remade here, so
+# its checksum, and a copy of the edits, stand for them as prerequisites. The sessions run on ECO_CORES threads,
+# pinned, so that the route repeats exactly.
+ECO_BASE ?= $(OUT)
+ECO_DIR ?= $(WORK_DIR)/$(LEVEL)_eco
+ECO_CORES = 4
+ECO_ROUTE_RULE = eco_held_spacing
+ECO_LOGS = $(ECO_DIR)/logs
+ECO_RUN = mkdir -p $(ECO_LOGS) && NUM_CORES=$(ECO_CORES) ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_DIR) \
+	ECO_CHANGES=$(ECO_DIR)/changes.txt ECO_ROUTE_RULE=$(ECO_ROUTE_RULE) $(PNR) -exit -no_init
+
+.PHONY: eco-connect eco-route eco-final
+eco-connect: $(ECO_DIR)/patched.odb
+eco-route: $(ECO_DIR)/spliced.def
+eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/changes.txt: FORCE
+	@test -f "$(ECO_CHANGES)" || { echo "eco: ECO_CHANGES must name the file of edits"; exit 1; }
+	mkdir -p $(@D)
+	cmp -s $(ECO_CHANGES) $@ || cp $(ECO_CHANGES) $@
+
+$(ECO_DIR)/base.md5: FORCE
+	mkdir -p $(@D)
+	md5sum $(ECO_BASE)/final.odb | cmp -s - $@ || md5sum $(ECO_BASE)/final.odb > $@
+
+$(ECO_DIR)/patched.odb: $(ECO_DIR)/base.md5 $(ECO_DIR)/changes.txt $(FLOW_DIR)/eco_connect.tcl
+	$(ECO_RUN) $(FLOW_DIR)/eco_connect.tcl 2>&1 | tee $(ECO_LOGS)/eco_connect.log
+
+$(ECO_DIR)/spliced.def: $(ECO_DIR)/patched.odb $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_splice.py $(TECH_LEF) $(SC_LEF) \
+		$(ADDITIONAL_LEFS)
+	$(ECO_RUN) $(FLOW_DIR)/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/eco_route.log
+	$(PYTHON) $(FLOW_DIR)/eco_splice.py --nets $(ECO_DIR)/touched_nets.txt --routed $(ECO_DIR)/scratch.def \
+		--drop-rule $(ECO_ROUTE_RULE) $(ECO_DIR)/patched.def $@ 2>&1 | tee $(ECO_LOGS)/eco_splice.log
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/spliced.def $(FLOW_DIR)/eco_final.tcl $(FLOW_DIR)/load.tcl $(ADDITIONAL_LIBS)
+	$(ECO_RUN) $(FLOW_DIR)/eco_final.tcl 2>&1 | tee $(ECO_LOGS)/eco_final.log
+
+# streamed only from a layout that passed the checks
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_DIR)/gds.py $(BLOCK_GDS_FILES)
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/gds.py --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+		--gds $(GDS_FILES) $(if $(BLOCK_GDS_FILES),--blocks $(BLOCK_GDS_FILES)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--top $(DESIGN_NAME) $(ECO_DIR)/final.def $@ 2>&1 | tee $(ECO_LOGS)/gds.log
 
 include $(FLOW_DIR)/handoff.mk
 

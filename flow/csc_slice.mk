@@ -49,6 +49,12 @@ export SCAN_CHAIN_MAX = 1000
 # output's first-word flag), so that scan_out is known after reset.
 export SCAN_CHAIN_ENDS = clk {^(r0_live|u_metric\.(live_[123]|bm_live)|u_trellis\.dec_live|u_output\.seen)\M}
 
+# spare groups: a grid of 17 by 24 um over the logic (four columns across the slice, of which the SRAM column
+# holds none), 11 um beside the BIST collar and the configuration registers
+export SPARE_PITCH = 17 24
+export SPARE_DENSE_PITCH = 11
+export SPARE_DENSE_PATTERNS = u_bist cfg_
+
 # placement
 export PLACE_DENSITY = 0.62
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
@@ -58,5 +64,9 @@ export PORT_BUFFER_SKIP = clk scan_en test_mode
 export PICTURE_RESOLUTION = 0.15
 
 # clock tree and repair
+# The tree takes the top's LVT buffers, so that the slice's registers and the top's scale alike between the slow and
+# fast corners. With RVT here the slices' registers stood 8 ps ahead of the top's at FF while level at SS, which
+# moved the mean clock arrival of the whole block, and so the CPR inputs' reference, by 6 ps against the top's.
+export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_L)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

@@ -67,6 +67,12 @@ export SCAN_CHAIN_MAX = 1000
 # known after reset; the clk chains end on registers that are zero while no word is valid.
 export SCAN_CHAIN_ENDS = hclk {^u_ahb\.state}
 
+# spare groups: a grid of 24 by 36 um over the spine and strips (three columns in the spine), 18 um beside the
+# register bank, the AHB slave, the BIST controller and the strips' port registers
+export SPARE_PITCH = 24 36
+export SPARE_DENSE_PITCH = 18
+export SPARE_DENSE_PATTERNS = u_regs u_ahb u_bist u_south u_north
+
 # placement
 export PLACE_DENSITY = 0.60
 
@@ -98,14 +104,18 @@ export CASE_FREE_PORTS = scan_en test_mode
 
 # ECO on the routed database
 # The CPR inputs' hold buffers are sized on estimated wires, and their window is narrow, so the port paths are
-# balanced on the extracted wires by threshold swaps. The targets leave room for flat timing on the sign-off
-# extraction, which read setup about 2 ps and hold about 10 ps lower than this stage (28.7 and 5.6 ps against
-# 31.0 and 16.0 ps on one layout): about 6 ps of the hold because its mean arrival counts the slices'
-# registers, and the rest from the extraction.
+# balanced on the extracted wires by threshold swaps. The targets leave room for the sign-off timer and for
+# flat timing. With the slices' tree in RVT, flat timing read hold about 10 ps under this stage, 6 ps of it
+# because the block's mean arrival, which counts the slices' registers, lay 6 to 8 ps ahead of the top's own at
+# FF. The slices' tree is LVT now, like the top's, which takes most of that away; sign-off read setup 1.5 ps and
+# hold 1.2 ps under this stage on the first base layout.
 export FINAL_SOURCE = 9_eco
 export ECO_PORTS = cpr_* fec_*
-export ECO_SETUP_TARGET = 31
-export ECO_HOLD_TARGET = 21
+export ECO_SETUP_TARGET = 29
+export ECO_HOLD_TARGET = 16
+# A clock leaf swapped for a port path keeps every other endpoint that it reaches at these, or no worse.
+export ECO_INNER_SETUP = 10
+export ECO_INNER_HOLD = 10
 
 # GDS: each slice's own layout
 export BLOCK_GDS_FILES = $(WORK_DIR)/csc_slice/final.gds

@@ -18,7 +18,8 @@ if {[llength [$block getRegions]]} {
     set hold [expr {[$group getName] in $held_groups}]
     foreach inst [$group getInsts] {
       $group removeInst $inst
-      if {$hold} {
+      # spare cells are fixed already and keep that
+      if {$hold && ![string match "spare_*" [$inst getName]]} {
         lappend held $inst
       }
     }
@@ -42,6 +43,7 @@ if {[llength [$block getRegions]]} {
   detailed_placement
   check_placement -verbose
 }
+source $::env(FLOW_DIR)/spare_hold.tcl
 
 # clock tree
 set tree_options {}
@@ -76,6 +78,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+source $::env(FLOW_DIR)/spare_hold.tcl
 
 # figures
 estimate_parasitics -placement

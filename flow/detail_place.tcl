@@ -14,10 +14,11 @@ if {[info exists ::env(PORT_BUFFER_CELL)]} {
   source $::env(FLOW_DIR)/port_buffers.tcl
 }
 
-# legal placement
+# legal placement; the spare groups then keep their places through the later stages
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+source $::env(FLOW_DIR)/spare_hold.tcl
 
 # figures
 estimate_parasitics -placement

@@ -49,7 +49,9 @@ proc path_cells {endpoint side step} {
       if {$step < 0} {
         set rank [expr {[llength $::vt_order] - 1 - $rank}]
       }
-      if {![get_property [lindex [get_lib_cells -of_objects $cell] 0] is_sequential]} {
+      # spare cells are never swapped, by name
+      if {![get_property [lindex [get_lib_cells -of_objects $cell] 0] is_sequential]
+          && ![string match "spare_*" [get_full_name $cell]]} {
         lappend cells [list $rank [expr {$arrival - $previous}] [get_full_name $cell]]
       }
     }
@@ -112,6 +114,93 @@ proc mend {endpoint side} {
   return $swaps
 }
 
+# Where the data path has no swap left, the capture register's clock moves instead: the leaf buffer that drives
+# its clock pin is turned faster for hold (an earlier clock) or slower for setup (a later one). The leaf clocks
+# other registers too, so the swap stands only if every endpoint that its registers capture or launch into keeps
+# both sides: a port path endpoint at its target, any other endpoint at ECO_INNER_SETUP and ECO_INNER_HOLD, or
+# in either case no worse than before. The swap keeps footprint and pins, so no wire moves.
+proc leaf_driver {endpoint} {
+  set cell [get_cells -of_objects $endpoint]
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst findITerm $::env(SCAN_CLOCK_PIN)] eq "NULL"} {
+    return NULL
+  }
+  set net [[$inst findITerm $::env(SCAN_CLOCK_PIN)] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc leaf_endpoints {leaf} {
+  set ends {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set cell [get_cells [[$iterm getInst] getName]]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin name] ne $::env(SCAN_CLOCK_PIN)} {
+        lappend ends $pin
+      }
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs]} {
+      set ends [concat $ends [get_fanout -from $outputs -endpoints_only -flat]]
+    }
+  }
+  return $ends
+}
+
+proc slack_floor {end side} {
+  set port_end [dict exists $::port_end [get_full_name $end]]
+  if {$side eq "max"} {
+    return [expr {$port_end ? $::setup_target : $::env(ECO_INNER_SETUP)}]
+  }
+  return [expr {$port_end ? $::hold_target : $::env(ECO_INNER_HOLD)}]
+}
+
+proc mend_clock {endpoint side} {
+  set step [expr {$side eq "min" ? 1 : -1}]
+  set target [expr {$side eq "min" ? $::hold_target : $::setup_target}]
+  set swaps 0
+  while {[worst_slack $endpoint $side] < $target} {
+    set leaf [leaf_driver $endpoint]
+    if {$leaf eq "NULL"} break
+    set master [$leaf getMaster]
+    set swapped [twin $master $step]
+    if {$swapped eq "NULL"} break
+    set ends [leaf_endpoints $leaf]
+    set before {}
+    foreach end $ends {
+      dict set before $end [list [worst_slack $end max] [worst_slack $end min]]
+    }
+    set start [worst_slack $endpoint $side]
+    $leaf swapMaster $swapped
+    set keep [expr {[worst_slack $endpoint $side] > $start}]
+    foreach end $ends {
+      if {!$keep} break
+      foreach check {max min} old [dict get $before $end] {
+        set new [worst_slack $end $check]
+        if {$new < [slack_floor $end $check] && $new < $old} {
+          set keep 0
+          break
+        }
+      }
+    }
+    if {!$keep} {
+      $leaf swapMaster $master
+      break
+    }
+    puts "eco: clock leaf [$leaf getName] [$master getName] -> [$swapped getName] for [get_full_name $endpoint]"
+    incr swaps
+  }
+  return $swaps
+}
+
 # endpoints of the port paths
 set endpoints {}
 foreach port [get_ports -filter "direction == input" $::env(ECO_PORTS)] {
@@ -125,6 +214,10 @@ foreach port [get_ports -filter "direction == output" $::env(ECO_PORTS)] {
   lappend endpoints $port
 }
 set endpoints [lsort -unique $endpoints]
+set port_end {}
+foreach endpoint $endpoints {
+  dict set port_end [get_full_name $endpoint] 1
+}
 puts "eco: [llength $endpoints] port path endpoints, setup [format %.1f [worst_slack $endpoints max]] ps,\
   hold [format %.1f [worst_slack $endpoints min]] ps before"
 
@@ -137,6 +230,19 @@ foreach endpoint $endpoints {
     incr swaps [mend $endpoint min]
   }
 }
+
+# the clock, for what the data paths left
+set clock_swaps 0
+foreach endpoint $endpoints {
+  if {[get_property $endpoint is_port]} continue
+  if {[worst_slack $endpoint min] < $hold_target} {
+    incr clock_swaps [mend_clock $endpoint min]
+  }
+  if {[worst_slack $endpoint max] < $setup_target} {
+    incr clock_swaps [mend_clock $endpoint max]
+  }
+}
+puts "eco: $clock_swaps clock leaves swapped"
 
 # what is left under the targets
 set short 0

@@ -2,6 +2,8 @@ source $::env(FLOW_DIR)/scenes.tcl
 # the routed database, or its repair (FINAL_SOURCE = 9_eco)
 load_scenes [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "8_drt"}]
 
+source $::env(FLOW_DIR)/spare_hold.tcl
+
 # router's check on the whole block
 drt::check_drc -output_file $::env(RESULTS_DIR)/final_drc.rpt
 set stream [open $::env(RESULTS_DIR)/final_drc.rpt]

@@ -39,6 +39,7 @@ if {[info exists ::env(PORT_BUFFER_CELL)]} {
 }
 detailed_placement
 check_placement -verbose
+source $::env(FLOW_DIR)/spare_hold.tcl
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
 
 # figures

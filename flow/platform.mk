@@ -64,3 +64,10 @@ export SCAN_SE_PIN = SE
 export SCAN_OUT_PIN = QN
 export SCAN_CLOCK_PIN = CLK
 export SCAN_EXCLUDE ?=
+
+# spare cells: kind and master of each cell of a group (spares.tcl); the flop is the scan flop of the swap
+export SPARE_KINDS = flop SDFHx1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R \
+  inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R \
+  oai21 OAI21x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
+export SPARE_CLOCK = clk
+export SPARE_MIN_CELLS = 40

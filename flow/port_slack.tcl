@@ -2,6 +2,10 @@ source $::env(FLOW_DIR)/load.tcl
 
 # The sign-off run's netlist and parasitics of the routed level, at one corner, with the blocks' views of it
 read_libraries
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
 read_verilog $::env(PORT_SLACK_NETLIST)
 link_design $::env(DESIGN_NAME)
 read_spef $::env(PORT_SLACK_SPEF)
