@@ -14,7 +14,7 @@ LAYOUT = $(MAKE) -f flow/Makefile WORK_DIR=$(BUILD)
 SIGNOFF_JOBS ?= 4
 
 .PHONY: test ci model-test vectors synth slice-place slice-abstract top-place bench mutants equiv-ci early \
-	floorplan-check layout-check xcheck-ci scan-ci slice-final top-final signoff handoff clean
+	floorplan-check layout-check xcheck-ci scan-ci slice-final top-final signoff handoff eco-tree clean
 
 # reference model and vectors
 model-test:
@@ -109,5 +109,21 @@ handoff: slice-final top-final
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v VIEW_SOURCE=final handoff
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v VIEW_SOURCE=final handoff
 
+# Release 1.1: the metal change on the base's routed top
+# The frozen sources stay as they are: make copies them into build/eco/src and applies the change's patch there.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/release-1.1.patch
+ECO_COPIED := rtl model tb tests sim doc design.json
+ECO_INPUTS := $(ECO_PATCH) flow/eco_tree.py design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tests/*.sv tests/*.py sim/*.sv doc/*.rst)
+
+eco-tree: $(ECO_DIR)/design.json
+$(ECO_DIR)/design.json: $(ECO_INPUTS)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 flow/eco_tree.py $(ECO_SRC) > $@
+
 clean:
-	rm -rf build/csc_slice build/csc_top build/signoff
+	rm -rf build/csc_slice build/csc_top build/signoff build/eco build/csc_top_eco
