@@ -14,7 +14,7 @@ LAYOUT = $(MAKE) -f flow/Makefile WORK_DIR=$(BUILD)
 SIGNOFF_JOBS ?= 4
 
 .PHONY: test ci model-test vectors synth slice-place slice-abstract top-place bench mutants equiv-ci early \
-	floorplan-check layout-check xcheck-ci scan-ci slice-final top-final signoff handoff eco-tree clean
+	floorplan-check layout-check xcheck-ci scan-ci slice-final top-final signoff handoff eco-tree eco-map eco-final clean
 
 # reference model and vectors
 model-test:
@@ -88,10 +88,11 @@ top-final: $(TOP)/synth.v slice-final
 # in its release form, which compares its figures with runs/signoff.csv: a layout that moves them is first
 # judged by a whole run of each level with --record.
 SIGNOFF_FLAGS ?= --release
-signoff: slice-final top-final
+signoff: slice-final top-final eco-final
 	status=0; \
 	signoff run signoff/csc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/csc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/csc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v sram-slack || status=1; \
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v port-slack || status=1; \
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v check || status=1; \
@@ -102,6 +103,13 @@ signoff: slice-final top-final
 	$(MAKE) gatesim GATESIM_SLICE=$(SLICE)/final.v GATESIM_TOP=$(TOP)/final.v || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(SLICE)/final.v || status=1; \
 	$(MAKE) xcheck-gates XCHECK_NETLIST="$(TOP)/final.v $(SLICE)/final.v" XCHECK_NAME=assembled || status=1; \
+	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v SPARE_CHECK=1 spare-table || status=1; \
+	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v SPARE_CHECK=1 spare-table || status=1; \
+	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v PORT_SLACK_RUN=$(BUILD)/signoff/csc_top_eco \
+		port-slack || status=1; \
+	$(MAKE) flat-timing FLAT_TOP_OUT=build/signoff/csc_top_eco FLAT_NAME=eco || status=1; \
+	$(MAKE) gatesim-eco GATESIM_SLICE=$(SLICE)/final.v GATESIM_TOP=build/csc_top_eco/final.v \
+		GATESIM_BIST_TB=$(ECO_SRC)/tests/bist_tb.sv GATESIM_NAME=eco || status=1; \
 	exit $$status
 
 # views of both levels for integration, in HANDOFF_DIR (default build/handoff), each read back before it is listed
@@ -124,6 +132,18 @@ $(ECO_DIR)/design.json: $(ECO_INPUTS)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	python3 flow/eco_tree.py $(ECO_SRC) > $@
+
+# The change's logic mapped onto the base's spare cells: the nearest free spare of each kind, and every existing
+# signal that it reads found and proved in the routed netlist. It writes eco/csc_top.changes, which is committed.
+eco-map: top-final
+	python3 flow/eco_map.py --netlist $(TOP)/final.v --def $(TOP)/final.def --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+		--spares doc/spares_csc_top.csv --logic eco/csc_top_logic.txt --out $(ECO_DIR)/map --changes eco/csc_top.changes
+
+# The ECO stage on the base's routed top, from the committed description of the change (eco/csc_top.changes,
+# written by flow/eco_map.py), into build/csc_top_eco
+ECO_CHANGES := eco/csc_top.changes
+eco-final: top-final $(ECO_DIR)/design.json $(ECO_DIR)/synth/synth.v
+	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v ECO_CHANGES=$(abspath $(ECO_CHANGES)) eco-final
 
 clean:
 	rm -rf build/csc_slice build/csc_top build/signoff build/eco build/csc_top_eco

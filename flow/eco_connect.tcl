@@ -31,6 +31,17 @@ file mkdir $out
 read_db $base/final.odb
 set block [ord::get_db_block]
 
+# Runs an edit of a pin with dont_touch lifted from its cell and net, and puts both back as they were.
+proc with_touch {pin net body} {
+  set inst [$pin getInst]
+  set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  uplevel 1 $body
+  $inst setDoNotTouch [lindex $held 0]
+  $net setDoNotTouch [lindex $held 1]
+}
+
 proc placements {block} {
   set places {}
   foreach inst [$block getInsts] {
@@ -120,7 +131,8 @@ foreach line $lines {
       if {[$net isSpecial]} {
         fail $number "[join $arguments] is on the supply net [$net getName]"
       }
-      $pin disconnect
+      # Spare cells and their tie nets are dont_touch in the base; the edit lifts that for itself only.
+      with_touch $pin $net {$pin disconnect}
       dict set touched [$net getName] 1
       dict set opened [join $arguments] $pin
     }
@@ -144,7 +156,7 @@ foreach line $lines {
       if {[is_driver $pin] && [llength $driven]} {
         fail $number "$net_name is driven by [join $driven {, }] already"
       }
-      $pin connect $net
+      with_touch $pin $net {$pin connect $net}
       dict set touched $net_name 1
       dict unset opened "$inst_name $pin_name"
     }
