@@ -548,6 +548,60 @@ edge, and the scan pins along the east edge at the channel mouths. M7 over the
 slices carries power straps.
 
 
+Spare cells and metal changes
+=============================
+
+Both levels carry spare cells, so that a later change can be made in metal
+alone, without a new set of base layers.
+
+Kinds. A spare group holds one cell of each kind that a change in control
+logic needs: a scan flop (``SDFHx1``), ``NAND2x1``, ``NOR2x1``, ``INVx1``,
+``BUFx2``, ``XOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` and one tie cell
+of each value, all RVT. The kit has no two-input mux, so ``AO22x1`` with the
+group's inverter stands in for one. Eleven cells a group.
+
+Count. About 1 to 2% of each level's cells. A change to a register field, a
+status bit or a state machine takes a flop and a few gates near the logic
+it changes, and a group a few tens of microns from any register keeps the
+new wires short enough to time at 1 GHz without a buffer. The groups'
+area is under 0.5% of either outline, so both outline goals hold.
+
+Where. The groups stand on a grid over the rows that hold logic (at least 40
+logic cells within half a pitch of the point): 17 by 24 um in the slice,
+which gives three columns across its logic, and 24 by 36 um in the top,
+which gives three columns in the spine and rows along both strips. They are
+denser, on an 18 um (top) or 11 um (slice) grid, over the cells of the
+register bank, the AHB slave, the BIST controller and the strips' port
+registers in the top, and over the BIST collar and the configuration
+registers in the slice. The table of spare instances with master and place
+is generated from each level's routed DEF (``doc/spares_csc_slice.csv``,
+``doc/spares_csc_top.csv``, by ``flow/spare_table.py``), which also gives
+the largest distance from any register to the centre of a group.
+
+How they are held. Every input of a group is tied to the group's tie-low
+cell and every output is left open, so that metal alone frees a cell. The
+gates, the ties and the tie nets are dont_touch. The spare flop is not,
+because a dont_touch flop stops the tree builder: its clock pin is on the
+level's ``clk`` tree, its enable on ``scan_en``, its data pin on the tie net,
+and it is stitched into a scan chain like any register. The stages after
+placement keep every spare cell fixed in place and out of threshold swaps by
+its name, and stop if a group loses a cell or a cell changes master. An
+ECO that uses a spare flop therefore changes no clock net.
+
+Revision. ``ID[7:0]`` is the revision. Each of its bits comes from a tie
+cell of its own (``csc_revision``, instances ``u_regs.u_revision.u_bit0`` to
+``u_bit7``), which synthesis and layout keep, so that a metal change steps
+the revision by moving a bit's load to a spare tie of the other value. The
+base layers read revision 0x01.
+
+Metal changes. A change is written as a patch of the sources, applied to a
+copy, and made on the base's routed top database by the ECO stage, which only
+reconnects existing cells: it adds, moves, removes, resizes and swaps no
+cell. The nets it touches are routed in a session of their own with every
+other net held as special wiring, and their wiring is spliced back, so no
+other wire moves.
+
+
 Power
 =====
 

@@ -38,3 +38,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the 25 nets that eco/csc_top.changes touches (the stage lists them in touched_nets.txt)
+[[goal]]
+figure = "nets_rerouted"
+max = 25
