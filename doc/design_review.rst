@@ -184,3 +184,64 @@ lengths, the SRAM pin budgets with the typical-view derate and the 50 ps
 reserve, the add-compare-select loop at the slow corner (about 740 ps, an
 estimate), the CPR, feedback, FEC and AHB port budgets with the registers
 beside the pins, and the macro fit and orientation in the slice.
+
+
+Release 1.1: spare cells and the first metal change
+===================================================
+
+The plan for release 1.1 (spare cells in both levels, the revision in tie cells, and a metal-only change that
+steps the revision and adds ``BIST_STATUS[3]``, ``log_overflow``) was reviewed once, by reading and
+arithmetic, against the requirements and the plan. These are its cases and what covers each in the design.
+The runs named are in ``runs/index.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Hold can't be mended in metal. Release 1.0's flat timing read 6.9 ps of hold on the CPR inputs against
+       the 10 ps margin that ``make signoff`` checks, and the ECO, which adds no cell, could never mend it.
+     - high
+     - The base closes every margin before its base layers freeze. The slice's clock tree takes the top's
+       LVT buffers, so that the block's mean clock arrival, which counts the slices' registers, no longer lies
+       6 to 8 ps ahead of the top's own at FF, and the threshold stage balances the port paths at 31 ps of setup
+       and 16 ps of hold.
+     - flat timing on the base (flat-base-3) and on the release (flat-eco-1), and ``make signoff`` from a
+       clean clone (see the runs record *Release 1.1*)
+   * - E2
+     - With 15 entries logged, one row's two slices fail the same read. The second report is dropped, and a
+       bit defined as "a report arrives with 16 logged" stays clear.
+     - medium
+     - The bit is set whenever a failing report is not logged because the log is full, from the same
+       saturation condition as the entry count, on the same edge.
+     - bench runs ``bist_pair_overflow`` (15+2, set), ``bist_coupling`` (14+2, clear), ``bist_full``
+       (exactly 16, clear), ``bist_decoder`` (17, set) and ``bist_clear`` at RTL, in the ECO's sign-off
+       configuration; the gate-level runs of the same cases on the ECO'd routed top (gatesim-eco-1)
+   * - E3
+     - The ECO's route moves neighbouring wires and the ``clk`` trunk up the spine, and so the CPR window,
+       with no cell left to win it back.
+     - medium
+     - The touched nets are routed in a session of their own with every other net held as special wiring,
+       and their wiring is spliced into the base's DEF.
+     - ``nets_rerouted`` (goal: 25, the touched nets) and ``frozen`` with ``clock_tree`` in the ECO's
+       sign-off run (eco-signoff-1); the port paths of the release in port-slack and flat timing
+   * - E4
+     - A dont_touch spare flop stops the tree builder, and a spare flop with a tied clock breaks its scan
+       chain.
+     - low
+     - Spare flops are scan flops on the ``clk`` tree and in the chains, kept out of the threshold stage by
+       name and checked after every legalisation; spare gates are dont_touch.
+     - the base's clock tree stage, the scan shift runs through every chain of both levels and of the ECO'd
+       top (gatesim-eco-1), and ``make spare-table``, which fails where a spare differs between the placed and
+       the routed DEF
+   * - E5
+     - (rejected) The ECO's configuration was said to fail ``lock`` for want of a locked limits file of its
+       own name.
+     - none
+     - None: the configuration includes the top's locked limits.
+     - the ``lock`` item of the ECO's sign-off run (eco-signoff-1)

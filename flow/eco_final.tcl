@@ -24,3 +24,8 @@ if {[check_antennas] || $violations} {
 write_verilog $out/final.v
 file copy -force $out/spliced.def $out/final.def
 write_db $out/final.odb
+
+# extracted wires, for the hand-off and flat timing of the release
+source $::env(SET_RC_TCL)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/final.spef
