@@ -5,8 +5,8 @@ create_net eco_middle_clear
 create_net eco_drop
 create_net eco_overflow_d
 create_net eco_status_bit3
-disconnect spare_g075_flop D
-connect spare_g075_flop D eco_overflow_d
+disconnect spare_g056_flop D
+connect spare_g056_flop D eco_overflow_d
 connect spare_g056_ao22 Y eco_count_over
 disconnect spare_g056_ao22 A1
 connect spare_g056_ao22 A1 _18546_
@@ -16,39 +16,39 @@ disconnect spare_g056_ao22 B1
 connect spare_g056_ao22 B1 _18546_
 disconnect spare_g056_ao22 B2
 connect spare_g056_ao22 B2 _18545_
-connect spare_g039_nor2 Y eco_low_clear
-disconnect spare_g039_nor2 A
-connect spare_g039_nor2 A _28689_
-disconnect spare_g039_nor2 B
-connect spare_g039_nor2 B _28693_
-connect spare_g056_nor2 Y eco_middle_clear
+connect spare_g056_nor2 Y eco_low_clear
 disconnect spare_g056_nor2 A
-connect spare_g056_nor2 A _28699_
+connect spare_g056_nor2 A _28689_
 disconnect spare_g056_nor2 B
-connect spare_g056_nor2 B eco_count_over
-connect spare_g039_aoi21 Y eco_drop
-disconnect spare_g039_aoi21 A1
-connect spare_g039_aoi21 A1 eco_low_clear
-disconnect spare_g039_aoi21 A2
-connect spare_g039_aoi21 A2 eco_middle_clear
-disconnect spare_g039_aoi21 B
-connect spare_g039_aoi21 B _28697_
+connect spare_g056_nor2 B _28693_
+connect spare_g075_nor2 Y eco_middle_clear
+disconnect spare_g075_nor2 A
+connect spare_g075_nor2 A _28699_
+disconnect spare_g075_nor2 B
+connect spare_g075_nor2 B eco_count_over
+connect spare_g056_aoi21 Y eco_drop
+disconnect spare_g056_aoi21 A1
+connect spare_g056_aoi21 A1 eco_low_clear
+disconnect spare_g056_aoi21 A2
+connect spare_g056_aoi21 A2 eco_middle_clear
+disconnect spare_g056_aoi21 B
+connect spare_g056_aoi21 B _28697_
 connect spare_g056_oai21 Y eco_overflow_d
 disconnect spare_g056_oai21 A1
-connect spare_g056_oai21 A1 spare_g075_flop_scan_out
+connect spare_g056_oai21 A1 spare_g056_flop_scan_out
 disconnect spare_g056_oai21 A2
 connect spare_g056_oai21 A2 eco_drop
 disconnect spare_g056_oai21 B
 connect spare_g056_oai21 B _28696_
-connect spare_g074_ao22 Y eco_status_bit3
-disconnect spare_g074_ao22 A1
-connect spare_g074_ao22 A1 _26460_
-disconnect spare_g074_ao22 A2
-connect spare_g074_ao22 A2 _26460_
-disconnect spare_g074_ao22 B1
-connect spare_g074_ao22 B1 _11289_
-disconnect spare_g074_ao22 B2
-connect spare_g074_ao22 B2 spare_g075_flop_scan_out
+connect spare_g075_ao22 Y eco_status_bit3
+disconnect spare_g075_ao22 A1
+connect spare_g075_ao22 A1 _26460_
+disconnect spare_g075_ao22 A2
+connect spare_g075_ao22 A2 _26460_
+disconnect spare_g075_ao22 B1
+connect spare_g075_ao22 B1 _11289_
+disconnect spare_g075_ao22 B2
+connect spare_g075_ao22 B2 spare_g056_flop_scan_out
 disconnect u_bist.read_word\[3\]$_DFF_P_ D
 connect u_bist.read_word\[3\]$_DFF_P_ D eco_status_bit3
 disconnect _44883_ A

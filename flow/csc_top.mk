@@ -111,7 +111,7 @@ export CASE_FREE_PORTS = scan_en test_mode
 # hold 1.2 ps under this stage on the first base layout.
 export FINAL_SOURCE = 9_eco
 export ECO_PORTS = cpr_* fec_*
-export ECO_SETUP_TARGET = 31
+export ECO_SETUP_TARGET = 33
 export ECO_HOLD_TARGET = 16
 # A clock leaf swapped for a port path keeps every other endpoint that it reaches at these, or no worse.
 export ECO_INNER_SETUP = 10

@@ -1094,6 +1094,25 @@ def main():
             return [positions[i] for i, p in netlist.pins_of.get(net, [])
                     if (i, p) not in moved_pins and i in positions]
 
+        # The part's centre: the centres of the existing nets that its cells read, and of the pins it re-drives,
+        # each counted once. Every cell is taken from the free spares of its kind nearest that centre, so that the
+        # part's cells stand together, in the nearest groups, and its chain does not run back and forth.
+        centres = []
+        for cell in variant["cells"]:
+            for source in cell.inputs.values():
+                if source in new_cells:
+                    continue
+                net = source_net(source, cell.line)
+                if net is not None and pin_places(net):
+                    pins = pin_places(net)
+                    centres.append((sum(x for x, _ in pins) / len(pins), sum(y for _, y in pins) / len(pins)))
+        for instance, pin, source, _ in variant["drives"]:
+            if instance in positions:
+                centres.append(positions[instance])
+        if not centres:
+            fail("the variant's cells join no placed pin")
+        part_centre = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+
         # spare choice, the cell with the most placed pins first
         mapped = {}
         while len(mapped) < len(new_cells):
@@ -1108,13 +1127,15 @@ def main():
                     elif source in new_cells:
                         continue
                     else:
+                        # an existing net counts once, at the centre of its pins, so that a net of many pins
+                        # does not outweigh the new cells that the chain runs through
                         net = source_net(source, cell.line)
-                        if net is not None:
-                            places += pin_places(net)
+                        if net is not None and pin_places(net):
+                            pins = pin_places(net)
+                            places.append((sum(x for x, _ in pins) / len(pins), sum(y for _, y in pins) / len(pins)))
                 for other in variant["cells"]:
                     if cell.name in other.inputs.values() and other.name in mapped:
-                        places += [positions[mapped[other.name]["instance"]]] * \
-                            list(other.inputs.values()).count(cell.name)
+                        places.append(positions[mapped[other.name]["instance"]])
                 for instance, pin, source, _ in variant["drives"]:
                     if source == cell.name:
                         places.append(positions[instance])
@@ -1123,7 +1144,7 @@ def main():
             cell, places = best
             if not places:
                 fail(f"{cell.line}: cell {cell.name} joins no placed pin")
-            centre = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+            centre = part_centre
             taken = {spare["instance"] for spare in mapped.values()}
             free = [spare for spare in spares if spare["kind"] == cell.kind and spare["instance"] not in taken
                     and is_free(spare)]
@@ -1136,7 +1157,7 @@ def main():
             mapped[cell.name] = spare
             distance = abs(spare["x"] - centre[0]) + abs(spare["y"] - centre[1])
             lines.append(f"  {cell.name:16} {cell.kind:6} {spare['instance']:22} at ({spare['x']:.3f},"
-                         f" {spare['y']:.3f}), {distance:.1f} um from the centre of {len(places)} pins")
+                         f" {spare['y']:.3f}), {distance:.1f} um from the part's centre")
 
         edits = []
 
