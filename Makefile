@@ -113,9 +113,11 @@ signoff: slice-final top-final eco-final
 	exit $$status
 
 # views of both levels for integration, in HANDOFF_DIR (default build/handoff), each read back before it is listed
-handoff: slice-final top-final
+# The top handed off is release 1.1's, the ECO'd top.
+handoff: slice-final top-final eco-final
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v VIEW_SOURCE=final handoff
-	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v VIEW_SOURCE=final handoff
+	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v VIEW_SOURCE=final \
+		HANDOFF_SOURCE=$(BUILD)/csc_top_eco ECO_CHANGES=$(abspath $(ECO_CHANGES)) handoff
 
 # Release 1.1: the metal change on the base's routed top
 # The frozen sources stay as they are: make copies them into build/eco/src and applies the change's patch there.

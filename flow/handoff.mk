@@ -1,6 +1,11 @@
 # Hand-off views of a level, from its routed database
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+# The routed database handed off: the level's own, or another that HANDOFF_SOURCE names (the ECO'd top)
+HANDOFF_FROM = $(or $(HANDOFF_SOURCE),$(OUT))
+ifneq ($(HANDOFF_SOURCE),)
+export RESULTS_DIR = $(HANDOFF_SOURCE)
+endif
 HANDOFF_OUT = $(HANDOFF_DIR)/$(LEVEL)
 HANDOFF_WORK = $(HANDOFF_DIR)/work/$(LEVEL)
 HANDOFF_LOGS ?= $(HANDOFF_WORK)/logs
@@ -42,30 +47,30 @@ handoff-views: $(HANDOFF_FILES)
 handoff-readback: $(HANDOFF_READBACKS)
 
 # GDS, once its placements match the routed DEF and its blocks are merged
-$(HANDOFF_OUT)/$(LEVEL).gds: $(OUT)/final.gds $(OUT)/final.def $(FLOW_DIR)/handoff_gds.py $(BLOCK_GDS_FILES)
+$(HANDOFF_OUT)/$(LEVEL).gds: $(HANDOFF_FROM)/final.gds $(HANDOFF_FROM)/final.def $(FLOW_DIR)/handoff_gds.py $(BLOCK_GDS_FILES)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(KLAYOUT_PYTHON) $(FLOW_DIR)/handoff_gds.py --top $(DESIGN_NAME) --def $(OUT)/final.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-		$(if $(BLOCK_GDS_FILES),--blocks $(BLOCK_GDS_FILES)) --allow-empty '$(GDS_ALLOW_EMPTY)' $(OUT)/final.gds \
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/handoff_gds.py --top $(DESIGN_NAME) --def $(HANDOFF_FROM)/final.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+		$(if $(BLOCK_GDS_FILES),--blocks $(BLOCK_GDS_FILES)) --allow-empty '$(GDS_ALLOW_EMPTY)' $(HANDOFF_FROM)/final.gds \
 		2>&1 | tee $(HANDOFF_LOGS)/gds.log
-	cp $(OUT)/final.gds $@
+	cp $(HANDOFF_FROM)/final.gds $@
 
 # routed netlist and the final stage's extraction
-$(HANDOFF_OUT)/$(LEVEL).v: $(OUT)/final.odb
+$(HANDOFF_OUT)/$(LEVEL).v: $(HANDOFF_FROM)/final.odb
 	mkdir -p $(@D)
-	cp $(OUT)/final.v $@
-$(HANDOFF_OUT)/$(LEVEL).spef: $(OUT)/final.odb
+	cp $(HANDOFF_FROM)/final.v $@
+$(HANDOFF_OUT)/$(LEVEL).spef: $(HANDOFF_FROM)/final.odb
 	mkdir -p $(@D)
-	cp $(OUT)/final.spef $@
+	cp $(HANDOFF_FROM)/final.spef $@
 
 ifneq ($(filter $(LEVEL),$(HANDOFF_BLOCK_LEVELS)),)
-$(HANDOFF_OUT)/$(LEVEL).lef: $(OUT)/$(LEVEL).lef
+$(HANDOFF_OUT)/$(LEVEL).lef: $(HANDOFF_FROM)/$(LEVEL).lef
 	mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_OUT)/$(LEVEL)_%.lib: $(OUT)/$(LEVEL)_%.lib
+$(HANDOFF_OUT)/$(LEVEL)_%.lib: $(HANDOFF_FROM)/$(LEVEL)_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 else
-$(HANDOFF_OUT)/$(LEVEL).lef: $(OUT)/final.odb $(FLOW_DIR)/handoff_abstract.tcl $(HANDOFF_LOG_CHECK)
+$(HANDOFF_OUT)/$(LEVEL).lef: $(HANDOFF_FROM)/final.odb $(FLOW_DIR)/handoff_abstract.tcl $(HANDOFF_LOG_CHECK)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	status=0; $(HANDOFF_RUN) $(FLOW_DIR)/handoff_abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 || status=$$?; \
 		$(HANDOFF_CHECK) --status $$status --require "handoff: wrote $@" $(HANDOFF_LOGS)/abstract.log
@@ -76,7 +81,7 @@ $(HANDOFF_WORK)/$(LEVEL)_view.sdc: $(SDC_FILE)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_OUT)/$(LEVEL)_%.lib: $(OUT)/final.odb $(HANDOFF_WORK)/$(LEVEL)_view.sdc $(FLOW_DIR)/handoff_view.tcl \
+$(HANDOFF_OUT)/$(LEVEL)_%.lib: $(HANDOFF_FROM)/final.odb $(HANDOFF_WORK)/$(LEVEL)_view.sdc $(FLOW_DIR)/handoff_view.tcl \
 		$(HANDOFF_LOG_CHECK) $(ADDITIONAL_LIBS)
 	mkdir -p $(@D)
 	LIB_CORNER=$(call handoff_lib_corner,$*) HANDOFF_CORNER=$* $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) handoff-view-session
@@ -90,7 +95,7 @@ handoff-view-session:
 		--accept-warnings-after "handoff: writing the timing model" $(HANDOFF_LOGS)/view_$(HANDOFF_CORNER).log
 
 # constraints of each mode and corner as sign-off reads them, with every value resolved, and the timing they give
-$(HANDOFF_OUT)/$(LEVEL)_%.sdc: $(OUT)/final.odb $(SDC_FILE) $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff_timing.tcl \
+$(HANDOFF_OUT)/$(LEVEL)_%.sdc: $(HANDOFF_FROM)/final.odb $(SDC_FILE) $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff_timing.tcl \
 		$(HANDOFF_LOG_CHECK) $(ADDITIONAL_LIBS)
 	mkdir -p $(@D)
 	LIB_CORNER=$(call handoff_lib_corner,$(lastword $(subst _, ,$*))) HANDOFF_MODE=$(firstword $(subst _, ,$*)) \
