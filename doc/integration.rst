@@ -11,16 +11,88 @@ FEC output registers. These notes give what a chip team needs to place, connect,
 The function and the register map are given in *Cycle-slip corrector: specification* and
 *Cycle-slip corrector: interface*.
 
-Every figure below names the run or report it comes from. The figures are those of the final layout, which
-the committed flow built in run top-route-10. Its slice is the layout first built in top-route-8, with the
+Every figure below names the run or report it comes from. Section *Release 1.1* gives the figures of the 1.1
+base and of release 1.1; the other sections give release 1.0's, as history, which were those of the layout
+that the flow of commit 91f0607 built in run top-route-10. Its slice is the layout first built in top-route-8, with the
 SRAM reserve held in bist mode, and top-route-10 left it unchanged. The layout was judged by the whole
 sign-off runs slice-signoff-7 and top-signoff-7, by the power and levels checks of top-signoff-7b, by flat
 timing run routed_10 and by our gate-level runs on the same routed netlists (runs record *CPR input window*).
 The sign-off reports list the routed DEFs they judged by SHA-256 (``852f12aba0f7fb72...`` for the slice,
 ``7f732eb327127927...`` for the top), and the generated pin tables carry the same digests. The release run
-(release-1.0, runs record *Release 1.0*) rebuilt the same files from a clean clone of commit 91f0607
-(tag ``v1.0``), repeated every figure here, and gives the top's IR drop with the slices' power counted.
+(release-1.0, runs record *Release 1.0*) rebuilt the same files from a clean clone of commit 91f0607,
+repeated every figure here, and gives the top's IR drop with the slices' power counted.
 
+
+Release 1.1
+===========
+
+Release 1.1 is the 1.1 base with a metal change on its top. The base is both levels laid out anew with spare
+cells and with the revision field of ``ID`` in tie cells of its own (layout base-route-3: the slice of
+base-route-2 and the top of base-route-3). The change steps the revision to 0x02 and adds ``BIST_STATUS[3]``,
+``log_overflow`` (*Cycle-slip corrector: interface*, section *Register map*). The release is the base's slice
+with the ECO'd top (eco-route-2). The sections after this one give release 1.0's figures, as history, where
+this section or the runs record *Release 1.1* gives a newer one.
+
+Spare cells. Each level has groups of a scan flop, NAND2, NOR2, INV, BUF, XOR2, AOI21, OAI21, AO22 and a
+tie of each value (RVT, x1 or x2): 23 groups (253 cells, 1.30% of the slice's cells) over the slice's logic,
+with every register within 21.1 um of a group's centre, and 90 groups (990 cells, 1.32%) over the top's spine
+and strips, within 54.8 um. They are denser beside the register bank, the AHB slave, the BIST controller and
+the strips' port registers. ``doc/spares_csc_slice.csv`` and ``doc/spares_csc_top.csv`` list every spare
+instance with its master and place, generated from the routed DEFs by ``flow/spare_table.py``. Inputs are
+tied to the group's tie-low cell and outputs are open. The spare flops are on the ``clk`` tree and in the
+scan chains, so a change that uses one changes no clock net and no chain.
+
+How a metal change is made. The change is a patch of the sources (``eco/release-1.1.patch``), which ``make
+eco-tree`` applies to a copy in ``build/eco/src``. Its logic is written in ``eco/csc_top_logic.txt``, and
+``make eco-map`` maps it onto the nearest free spares of each kind, finding and proving every existing signal
+it reads in the routed netlist; it writes the connection edits ``eco/csc_top.changes``. ``make eco-final``
+applies them to the base's routed top database (``flow/eco_connect.tcl``), routes only the touched nets in a
+session of their own with every other net held as special wiring (``flow/eco_route.tcl``), splices their
+wiring into the base's DEF (``flow/eco_splice.py``), checks DRC and antennas and streams the GDS
+(``flow/eco_final.tcl``), into ``build/csc_top_eco``. No cell is added, moved, removed, resized or swapped.
+``signoff/csc_top_eco.toml`` judges the result with the top's limits, against the base in its ``frozen``
+table, and against the patched copy in its bench, mutants, coverage and equivalence.
+
+Revision. ``ID[7:0]`` comes from ``u_regs.u_revision.u_bit0`` to ``u_bit7``, one tie cell a bit. The base
+reads 0x4353_4301; release 1.1 moves bit 0's load to a spare tie-low net and bit 1's to a spare tie-high and
+reads 0x4353_4302.
+
+Which layout is which. ``make slice-final top-final`` builds the base from the frozen sources, ``make
+eco-final`` the release's top from it, and ``make handoff`` writes the slice's views and the ECO'd top's
+(``HANDOFF_SOURCE``; 16 files a level, each read back, on eco-route-2).
+
+Figures of release 1.1 (runs record *Release 1.1*, which sets them beside release 1.0's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.1 base
+     - release 1.1
+   * - top setup / hold in sign-off, every mode
+     - +33.1 / +14.0 ps (top-signoff-9)
+     - +29.1 / +13.9 ps (eco-signoff-3)
+   * - every ``cpr_`` and ``fec_`` port path, sign-off timer (``port-slack``)
+     - setup 33.1 ps at SS, hold 14.0 ps at FF
+     - setup 33.1 ps, hold 13.9 ps
+   * - the same in flat timing
+     - setup 25.0 ps as printed (under the 25 ps margin by less than 0.05 ps, on ``cpr_fb_quad[24]``),
+       hold 13.1 ps
+     - setup 33.6 ps, hold 13.0 ps
+   * - strips' port registers against the block's mean arrival
+     - SS −13.6 to +3.3 ps, FF −4.4 to +4.9 ps
+     - the same
+   * - slice setup / hold, power, IR drop
+     - +46.5 / +6.5 ps, 39.31 mW, 0.37% (slice-signoff-9)
+     - the same slice
+   * - slice clock latency and skew at SS
+     - 179.7 ps and 11.9 ps (LVT tree)
+     - the same
+
+Static IR drop at the top on the base (top-signoff-9): 1.39% on VDD (9.73 mV) and 1.60% on VSS (11.2 mV),
+against 2%. The top's own cells draw 65.5 mW on the workload (the sum of that run's instance table), which
+with the eight slices at 39.31 mW gives about 380.0 mW.
 
 Hand-off
 ========
@@ -799,17 +871,18 @@ These figures are estimates or rest on checks that were not made in full:
 - The slice's mutant draw set control mutant 106 aside by the sign-off command's rule, without proof, and
   drew another in its place (slice-signoff-7). The rule sets aside mutants that change only a RAM's idle
   pins, unused reads, word order or scan mode.
-- The sign-off timing of the top reads 23.9 ps of setup at SS on ``cpr_sym[1038]`` to
-  ``u_south.capture[1134]``, under the 25 ps that this block holds its port paths to, where the port path
-  session on the same netlist and extraction reads 25.1 ps at the same endpoint (section *CPR window*). At
-  FF the two read 13.9 and 13.2 ps of hold at ``u_south.capture[264]``. The difference has not been
-  explained.
+- Release 1.0's port path figures of 25.1 / 13.2 ps came from the router's timer, which picked another
+  reference register than the sign-off command; the sign-off figures were 23.9 / 13.9 ps. ``port-slack`` now
+  runs in OpenROAD and agrees with sign-off (runs record *Release 1.1*).
 
 The open items of the design are these (*Skalica-CSC*, section *What is open*):
 
-- Flat timing on both levels' sign-off extraction reads 6.9 ps of hold at FF on the CPR inputs, under the
-  10 ps margin that this block holds its port paths to, with 34 capture registers under it (section *CPR
-  window*, runs record *CPR input window*). Every mode meets timing, and the top alone reads 13.2 ps.
+- Release 1.1 has had no release run: ``make signoff`` and ``make handoff`` from a clean clone were not run
+  as one, though each of their parts ran on the same files (runs record *Release 1.1*).
+- Flat timing on the 1.1 base reads 25.0 ps of setup (as printed) on the CPR output ``cpr_fb_quad[24]``,
+  under the 25 ps margin by less than 0.05 ps; the reference register nearest the block's mean arrival decides
+  it (``signoff/pending``). On the release every flat margin passes, and the CPR inputs' hold reads 13.1 ps on
+  the base and 13.0 ps on the release, where release 1.0 read 6.9 ps.
 - One mutant survives that no test can see at the specified clocks (runs record *Mutants*), mutant 18 on
   the armed synchronizer's first stage. It is noted again by release-1.0.
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a

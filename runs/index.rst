@@ -399,3 +399,193 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - 0 outside the stock rules
      - same files as top-route-10; IR top 1.50% / 1.69%, 381.1 mW
      - `Release 1.0 <2026-12-22-release.rst>`_
+   * - base-route-1
+     - both
+     - spares and revision ties; slice tree RVT; top to GDS, ECO 31 / 21 ps
+     - flow 20.9 (port paths)
+     - n/a
+     - flow 19.5
+     - n/a
+     - router 0
+     - spares slice 23 groups, top 84
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - top-timing-1
+     - csc_top
+     - sign-off slack and clocks alone on base-route-1
+     - port paths +19.2 (port-slack)
+     - n/a
+     - port paths +18.3
+     - n/a
+     - n/a
+     - under the 25 ps port margin
+     - same
+   * - base-route-2
+     - both
+     - slice tree LVT; ECO 29 / 16 ps; top spare grid 24 x 36 um
+     - flow 29.0 (port paths)
+     - n/a
+     - flow 18.3
+     - n/a
+     - router 0
+     - slice 23 groups (1.30%), top 90 (1.32%)
+     - same
+   * - top-timing-2
+     - csc_top
+     - sign-off slack alone on base-route-2
+     - +28.8
+     - 0
+     - +14.8
+     - n/a
+     - n/a
+     - port-slack 28.8 / 14.8
+     - same
+   * - flat-base-2
+     - both
+     - flat timing on slice-signoff-9 and top-timing-2
+     - port paths 25.0 (under 25)
+     - 0
+     - port paths 14.0
+     - n/a
+     - n/a
+     - CPR input hold closed
+     - same
+   * - slice-signoff-9
+     - csc_slice
+     - whole sign-off with --record on base-route-2's slice: SIGNOFF PASS, 28 checks
+     - +46.5
+     - 0
+     - +6.5
+     - n/a
+     - 0 (36 windows)
+     - 39.31 mW, IR 0.37%
+     - same
+   * - base-route-3
+     - csc_top
+     - ECO setup target 31 ps
+     - flow 31.0
+     - n/a
+     - flow 18.3
+     - n/a
+     - router 0
+     - 2,765 swaps
+     - same
+   * - top-signoff-8
+     - csc_top
+     - whole sign-off with --record on base-route-3, stopped after slack for base-route-4
+     - +30.6 (port paths)
+     - 0
+     - +14.2 (port paths)
+     - n/a
+     - not reached
+     - flat-base-3: port setup 25.0 on cpr_fb_quad[24]
+     - same
+   * - eco-route-1
+     - csc_top
+     - ECO on base-route-3: 58 edits, 25 nets, each cell at its own pins' centre
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - router 0, 0 antenna
+     - 8 spares, 2 spare ties
+     - same
+   * - eco-signoff-1
+     - csc_top_eco
+     - whole sign-off with --record on eco-route-1, stopped at the slack failure
+     - −36.2 (new flop)
+     - −36.2
+     - n/a
+     - n/a
+     - not reached
+     - frozen and equivalence passed
+     - same
+   * - gatesim-eco-1
+     - both
+     - gate-level runs on eco-route-1 with the patched bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 pass; overflow cases fail on the base
+     - same
+   * - base-route-4
+     - csc_top
+     - ECO setup target 33 ps: the 1.1 base
+     - flow 33.0
+     - n/a
+     - flow 18.3
+     - n/a
+     - router 0
+     - 3,120 swaps
+     - same
+   * - eco-route-2
+     - csc_top
+     - ECO on base-route-4, cells from the spares nearest the part's centre: release 1.1's top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - router 0, 0 antenna
+     - 8 places inside a clock rule's spacing (warning)
+     - same
+   * - top-signoff-9
+     - csc_top
+     - whole sign-off with --record on base-route-4
+     - +33.1
+     - 0
+     - +14.0
+     - n/a
+     - not finished at this writing
+     - 21 checks passed, DRC, mutants, clocks and record still running; IR 1.39% / 1.60%
+     - same
+   * - eco-signoff-3
+     - csc_top_eco
+     - whole sign-off with --record on eco-route-2
+     - +29.1
+     - 0
+     - +13.9
+     - n/a
+     - not finished at this writing
+     - 19 checks passed (frozen, equivalence, slack among them), DRC, mutants, goals and record still running
+     - same
+   * - flat-base-4
+     - both
+     - flat timing on slice-signoff-9 and top-signoff-9
+     - +25.0 (port paths 25.0, under)
+     - 0
+     - +10.0 (port paths 13.1)
+     - n/a
+     - n/a
+     - open in signoff/pending
+     - same
+   * - flat-eco
+     - both
+     - flat timing on slice-signoff-9 and eco-signoff-3
+     - +18.4 (port paths 33.6)
+     - 0
+     - +10.0 (port paths 13.0)
+     - n/a
+     - n/a
+     - every margin met
+     - same
+   * - gatesim-eco-2
+     - both
+     - gate-level runs on eco-route-2 with the patched bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 pass
+     - same
+   * - handoff-1.1
+     - both
+     - make handoff with the ECO'd top (eco-route-2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 files a level, read back; top 563.8 MB
+     - same

@@ -2,19 +2,19 @@ name,figure,value
 csc_slice,bench_bist_cycles,5153
 csc_slice,bench_latency_cycles,263
 csc_slice,bench_symbols_per_cycle,64
-csc_slice,cell_area_um2,3009.28
+csc_slice,cell_area_um2,3042.63
 csc_slice,core_area_um2,12272.8
 csc_slice,die_area_um2,12272.8
 csc_slice,excepted_endpoints,2536
 csc_slice,exceptions,9
-csc_slice,hold_slack_ns,0.009768
+csc_slice,hold_slack_ns,0.006519
 csc_slice,max_delays_ns,1.45
 csc_slice,period_ns,1
-csc_slice,power_mw,39.3281
-csc_slice,setup_slack_ns,0.044849
+csc_slice,power_mw,39.311
+csc_slice,setup_slack_ns,0.046481
 csc_slice,synth_cells,16461
-csc_slice,timed_endpoints,28390
-csc_slice,wire_length_um,133545
+csc_slice,timed_endpoints,28459
+csc_slice,wire_length_um,133623
 csc_top,bench_bist_cycles,5153
 csc_top,bench_latency_cycles,263
 csc_top,bench_symbols_per_cycle,64
