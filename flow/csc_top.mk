@@ -112,6 +112,11 @@ export CASE_FREE_PORTS = scan_en test_mode
 export FINAL_SOURCE = 9_eco
 export ECO_PORTS = cpr_* fec_*
 export ECO_SETUP_TARGET = 33
+# Flat timing counts an output's external delay from the clk register nearest the mean arrival of every clk
+# register, the slices' included. On the 1.1 base that reference arrived 66 ps earlier at SS than the top's own
+# (40 ps net of pessimism removal), and cpr_fb_quad[24] read 25.0 ps flat against 65.5 ps for the top alone. The
+# outputs aim that much higher.
+export ECO_OUTPUT_SETUP_TARGET = 75
 export ECO_HOLD_TARGET = 16
 # A clock leaf swapped for a port path keeps every other endpoint that it reaches at these, or no worse.
 export ECO_INNER_SETUP = 10

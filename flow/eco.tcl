@@ -19,6 +19,18 @@ read_spef $spef
 # endpoint under a target nothing changes.
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
+# Output ports take a setup target of their own (ECO_OUTPUT_SETUP_TARGET, ECO_SETUP_TARGET where unset): flat
+# timing counts their external delay from another reference register than the top alone does.
+set output_setup_target $setup_target
+if {[info exists ::env(ECO_OUTPUT_SETUP_TARGET)]} {
+  set output_setup_target $::env(ECO_OUTPUT_SETUP_TARGET)
+}
+proc setup_target_of {endpoint} {
+  if {[get_property $endpoint is_port]} {
+    return $::output_setup_target
+  }
+  return $::setup_target
+}
 set vt_order {R L SL}
 set db [ord::get_db]
 
@@ -80,7 +92,7 @@ proc reached_endpoints {cell} {
 # side stays at its own target. Returns the swaps made.
 proc mend {endpoint side} {
   if {$side eq "max"} {
-    lassign [list $::setup_target $::hold_target min 1] target guard other step
+    lassign [list [setup_target_of $endpoint] $::hold_target min 1] target guard other step
   } else {
     lassign [list $::hold_target $::setup_target max -1] target guard other step
   }
@@ -158,7 +170,7 @@ proc leaf_endpoints {leaf} {
 proc slack_floor {end side} {
   set port_end [dict exists $::port_end [get_full_name $end]]
   if {$side eq "max"} {
-    return [expr {$port_end ? $::setup_target : $::env(ECO_INNER_SETUP)}]
+    return [expr {$port_end ? [setup_target_of $end] : $::env(ECO_INNER_SETUP)}]
   }
   return [expr {$port_end ? $::hold_target : $::env(ECO_INNER_HOLD)}]
 }
@@ -223,7 +235,7 @@ puts "eco: [llength $endpoints] port path endpoints, setup [format %.1f [worst_s
 
 set swaps 0
 foreach endpoint $endpoints {
-  if {[worst_slack $endpoint max] < $setup_target} {
+  if {[worst_slack $endpoint max] < [setup_target_of $endpoint]} {
     incr swaps [mend $endpoint max]
   }
   if {[worst_slack $endpoint min] < $hold_target} {
@@ -249,7 +261,7 @@ set short 0
 foreach endpoint $endpoints {
   set setup [worst_slack $endpoint max]
   set hold [worst_slack $endpoint min]
-  if {$setup < $setup_target || $hold < $hold_target} {
+  if {$setup < [setup_target_of $endpoint] || $hold < $hold_target} {
     puts [format "eco: left %s setup %.1f ps hold %.1f ps" [get_full_name $endpoint] $setup $hold]
     incr short
   }
