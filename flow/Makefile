@@ -37,7 +37,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place cts grt route final picture eco check spare-table vt-share sram-slack port-slack port-slack-session layout-check abstract views view-session paths doc-picture routed-picture bump-feeds pin-table clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture eco check spare-table vt-share sram-slack port-slack port-slack-session eco-slack eco-slack-session layout-check abstract views view-session paths doc-picture routed-picture bump-feeds pin-table clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -222,6 +222,19 @@ pin-table:
 # and only the nets they touch are routed again. The base layout (ECO_BASE) is read and never remade here, so
 # its checksum, and a copy of the edits, stand for them as prerequisites. The sessions run on ECO_CORES threads,
 # pinned, so that the route repeats exactly.
+# slack through each net that the metal change routed, from the ECO's sign-off run, one session a corner
+ECO_SLACK_RUN ?= $(BUILD_DIR)/signoff/$(LEVEL)_eco
+eco-slack:
+	LIB_CORNER=SS $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) eco-slack-session
+	LIB_CORNER=FF $(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) eco-slack-session
+eco-slack-session: PNR := openroad
+eco-slack-session: export ECO_SLACK_NETLIST := $(ECO_SLACK_RUN)/layout/final.v
+eco-slack-session: export ECO_SLACK_SPEF := $(ECO_SLACK_RUN)/parasitics/$(LIB_CORNER).spef
+eco-slack-session: export ECO_SLACK_NETS := $(WORK_DIR)/$(LEVEL)_eco/touched_nets.txt
+eco-slack-session: export ECO_SLACK_OUT := $(WORK_DIR)/$(LEVEL)_eco/eco_slack_$(LIB_CORNER).txt
+eco-slack-session:
+	$(RUN) $(FLOW_DIR)/eco_slack.tcl 2>&1 | tee $(LOGS)/eco_slack_$(LIB_CORNER).log
+
 ECO_BASE ?= $(OUT)
 ECO_DIR ?= $(WORK_DIR)/$(LEVEL)_eco
 ECO_CORES = 4
