@@ -18,16 +18,32 @@ csc_slice,wire_length_um,133623
 csc_top,bench_bist_cycles,5153
 csc_top,bench_latency_cycles,263
 csc_top,bench_symbols_per_cycle,64
-csc_top,cell_area_um2,9488.88
+csc_top,cell_area_um2,9570.84
 csc_top,core_area_um2,171883
 csc_top,die_area_um2,171998
 csc_top,excepted_endpoints,1916
 csc_top,exceptions,13
-csc_top,hold_slack_ns,0.011135
+csc_top,hold_slack_ns,0.01397
 csc_top,max_delays_ns,37
 csc_top,period_ns,1
-csc_top,power_mw,381.078
-csc_top,setup_slack_ns,0.023917
-csc_top,synth_cells,31901
-csc_top,timed_endpoints,97059
-csc_top,wire_length_um,2.4505e+06
+csc_top,power_mw,379.955
+csc_top,setup_slack_ns,0.033074
+csc_top,synth_cells,31778
+csc_top,timed_endpoints,97329
+csc_top,wire_length_um,2.43074e+06
+csc_top_eco,bench_bist_cycles,5153
+csc_top_eco,bench_latency_cycles,263
+csc_top_eco,bench_symbols_per_cycle,64
+csc_top_eco,cell_area_um2,9570.84
+csc_top_eco,core_area_um2,171883
+csc_top_eco,die_area_um2,171998
+csc_top_eco,excepted_endpoints,1916
+csc_top_eco,exceptions,13
+csc_top_eco,hold_slack_ns,0.013918
+csc_top_eco,max_delays_ns,37
+csc_top_eco,period_ns,1
+csc_top_eco,power_mw,379.956
+csc_top_eco,setup_slack_ns,0.029098
+csc_top_eco,synth_cells,31856
+csc_top_eco,timed_endpoints,97332
+csc_top_eco,wire_length_um,2.43108e+06
