@@ -105,6 +105,7 @@ signoff: slice-final top-final eco-final
 	$(MAKE) xcheck-gates XCHECK_NETLIST="$(TOP)/final.v $(SLICE)/final.v" XCHECK_NAME=assembled || status=1; \
 	$(LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(BUILD)/csc_slice/synth.v SPARE_CHECK=1 spare-table || status=1; \
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v SPARE_CHECK=1 spare-table || status=1; \
+	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v eco-cells || status=1; \
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v PORT_SLACK_RUN=$(BUILD)/signoff/csc_top_eco \
 		port-slack || status=1; \
 	$(MAKE) flat-timing FLAT_TOP_OUT=build/signoff/csc_top_eco FLAT_NAME=eco || status=1; \

@@ -37,7 +37,7 @@ export RESULTS_DIR = $(OUT)
 LOGS := $(OUT)/logs
 RUN = mkdir -p $(LOGS) && $(PNR) -exit -no_init
 
-.PHONY: floorplan pdn scan place cts grt route final picture eco check spare-table vt-share sram-slack port-slack port-slack-session eco-slack eco-slack-session layout-check abstract views view-session paths doc-picture routed-picture bump-feeds pin-table clean FORCE
+.PHONY: floorplan pdn scan place cts grt route final picture eco check spare-table vt-share sram-slack port-slack port-slack-session eco-slack eco-slack-session eco-cells eco-cells-damaged layout-check abstract views view-session paths doc-picture routed-picture bump-feeds pin-table clean FORCE
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/3_scan.odb
@@ -222,6 +222,16 @@ pin-table:
 # and only the nets they touch are routed again. The base layout (ECO_BASE) is read and never remade here, so
 # its checksum, and a copy of the edits, stand for them as prerequisites. The sessions run on ECO_CORES threads,
 # pinned, so that the route repeats exactly.
+# the metal change's cells against the base's: none added, removed, moved, resized or swapped
+eco-cells:
+	$(PYTHON) $(FLOW_DIR)/eco_cells.py $(ECO_BASE)/final.def $(ECO_DIR)/final.def
+# the same check on a damaged copy of the ECO'd DEF (one cell renamed, one tie cell resized), which must fail
+eco-cells-damaged:
+	mkdir -p $(ECO_DIR)/damaged
+	sed -e '0,/ spare_g063_tiehi TIEHIx1_ASAP7_75t_R/s// spare_g063_tiehi TIEHIx2_ASAP7_75t_R/' \
+		-e '0,/- FILLER_0_1010 /s//- FILLER_0_1010_eco /' $(ECO_DIR)/final.def > $(ECO_DIR)/damaged/final.def
+	! $(PYTHON) $(FLOW_DIR)/eco_cells.py $(ECO_BASE)/final.def $(ECO_DIR)/damaged/final.def
+
 # slack through each net that the metal change routed, from the ECO's sign-off run, one session a corner
 ECO_SLACK_RUN ?= $(BUILD_DIR)/signoff/$(LEVEL)_eco
 eco-slack:
