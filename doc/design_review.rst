@@ -209,10 +209,12 @@ The runs named are in ``runs/index.rst``.
      - high
      - The base closes every margin before its base layers freeze. The slice's clock tree takes the top's
        LVT buffers, so that the block's mean clock arrival, which counts the slices' registers, no longer lies
-       6 to 8 ps ahead of the top's own at FF, and the threshold stage balances the port paths at 31 ps of setup
-       and 16 ps of hold.
-     - flat timing on the base (flat-base-3) and on the release (flat-eco-1), and ``make signoff`` from a
-       clean clone (see the runs record *Release 1.1*)
+       6 to 8 ps ahead of the top's own at FF, and the threshold stage balances the port paths at 33 ps of setup
+       and 16 ps of hold, the outputs at 75 ps in its own view, since flat timing times them against an
+       earlier reference.
+     - flat timing on the base and on the release in the release run (release-1.1: CPR input hold 13.1 and
+       13.0 ps, port setup 34.3 and 33.6 ps, every margin met); ``make signoff`` from a clean clone failed (exit 2),
+       on the ECO configuration's ``cells_added`` alone, which is open (runs record *Release 1.1*)
    * - E2
      - With 15 entries logged, one row's two slices fail the same read. The second report is dropped, and a
        bit defined as "a report arrives with 16 logged" stays clear.
@@ -221,7 +223,8 @@ The runs named are in ``runs/index.rst``.
        saturation condition as the entry count, on the same edge.
      - bench runs ``bist_pair_overflow`` (15+2, set), ``bist_coupling`` (14+2, clear), ``bist_full``
        (exactly 16, clear), ``bist_decoder`` (17, set) and ``bist_clear`` at RTL, in the ECO's sign-off
-       configuration; the gate-level runs of the same cases on the ECO'd routed top (gatesim-eco-1)
+       configuration; the gate-level runs of the same cases on the ECO'd routed top (gatesim-eco-1, and
+       ``gatesim-eco`` in release-1.1)
    * - E3
      - The ECO's route moves neighbouring wires and the ``clk`` trunk up the spine, and so the CPR window,
        with no cell left to win it back.
@@ -229,7 +232,8 @@ The runs named are in ``runs/index.rst``.
      - The touched nets are routed in a session of their own with every other net held as special wiring,
        and their wiring is spliced into the base's DEF.
      - ``nets_rerouted`` (goal: 25, the touched nets) and ``frozen`` with ``clock_tree`` in the ECO's
-       sign-off run (eco-signoff-1); the port paths of the release in port-slack and flat timing
+       sign-off run (eco-signoff-1, and release-1.1: 23 nets rerouted, clock tree 0 changes); the port paths of
+       the release in port-slack and flat timing (release-1.1)
    * - E4
      - A dont_touch spare flop stops the tree builder, and a spare flop with a tied clock breaks its scan
        chain.
@@ -237,8 +241,8 @@ The runs named are in ``runs/index.rst``.
      - Spare flops are scan flops on the ``clk`` tree and in the chains, kept out of the threshold stage by
        name and checked after every legalisation; spare gates are dont_touch.
      - the base's clock tree stage, the scan shift runs through every chain of both levels and of the ECO'd
-       top (gatesim-eco-1), and ``make spare-table``, which fails where a spare differs between the placed and
-       the routed DEF
+       top (gatesim-eco-1, and release-1.1), and ``make spare-table``, which fails where a spare differs between
+       the placed and the routed DEF
    * - E5
      - (rejected) The ECO's configuration was said to fail ``lock`` for want of a locked limits file of its
        own name.

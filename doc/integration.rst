@@ -27,15 +27,18 @@ Release 1.1
 ===========
 
 Release 1.1 is the 1.1 base with a metal change on its top. The base is both levels laid out anew with spare
-cells and with the revision field of ``ID`` in tie cells of its own (layout base-route-3: the slice of
-base-route-2 and the top of base-route-3). The change steps the revision to 0x02 and adds ``BIST_STATUS[3]``,
+cells and with the revision field of ``ID`` in tie cells of its own (the slice of base-route-2 and the top of
+base-route-5). The change steps the revision to 0x02 and adds ``BIST_STATUS[3]``,
 ``log_overflow`` (*Cycle-slip corrector: interface*, section *Register map*). The release is the base's slice
-with the ECO'd top (eco-route-2). The sections after this one give release 1.0's figures, as history, where
+with the ECO'd top (eco-route-3), release candidate commit c4b97af. Its release run (release-1.1) rebuilt
+every file from a clean clone, byte for byte, and gave every figure in this section. The sign-off command
+passed the slice and the base top in its release form; on the ECO'd top it failed one goal, ``cells_added``,
+which counts a spare tie-high that the base holds unconnected as a new cell (open, see the README). The sections after this one give release 1.0's figures, as history, where
 this section or the runs record *Release 1.1* gives a newer one.
 
 Spare cells. Each level has groups of a scan flop, NAND2, NOR2, INV, BUF, XOR2, AOI21, OAI21, AO22 and a
-tie of each value (RVT, x1 or x2): 23 groups (253 cells, 1.30% of the slice's cells) over the slice's logic,
-with every register within 21.1 um of a group's centre, and 90 groups (990 cells, 1.32%) over the top's spine
+tie of each value (RVT, x1 or x2): 23 groups (253 cells, 1.29% of the slice's 19,575 cells in release-1.1's spare table) over the slice's logic,
+with every register within 21.1 um of a group's centre, and 90 groups (990 cells, 1.32% of 74,839) over the top's spine
 and strips, within 54.8 um. They are denser beside the register bank, the AHB slave, the BIST controller and
 the strips' port registers. ``doc/spares_csc_slice.csv`` and ``doc/spares_csc_top.csv`` list every spare
 instance with its master and place, generated from the routed DEFs by ``flow/spare_table.py``. Inputs are
@@ -59,7 +62,7 @@ reads 0x4353_4302.
 
 Which layout is which. ``make slice-final top-final`` builds the base from the frozen sources, ``make
 eco-final`` the release's top from it, and ``make handoff`` writes the slice's views and the ECO'd top's
-(``HANDOFF_SOURCE``; 16 files a level, each read back, on eco-route-2).
+(``HANDOFF_SOURCE``; 16 files a level, each read back, in release-1.1).
 
 Figures of release 1.1 (runs record *Release 1.1*, which sets them beside release 1.0's):
 
@@ -71,28 +74,28 @@ Figures of release 1.1 (runs record *Release 1.1*, which sets them beside releas
      - 1.1 base
      - release 1.1
    * - top setup / hold in sign-off, every mode
-     - +33.1 / +14.0 ps (top-signoff-9)
-     - +29.1 / +13.9 ps (eco-signoff-3)
+     - +33.1 / +14.0 ps (release-1.1)
+     - +29.1 / +13.9 ps (release-1.1)
    * - every ``cpr_`` and ``fec_`` port path, sign-off timer (``port-slack``)
      - setup 33.1 ps at SS, hold 14.0 ps at FF
      - setup 33.1 ps, hold 13.9 ps
    * - the same in flat timing
-     - setup 25.0 ps as printed (under the 25 ps margin by less than 0.05 ps, on ``cpr_fb_quad[24]``),
-       hold 13.1 ps
+     - setup 34.3 ps, hold 13.1 ps
      - setup 33.6 ps, hold 13.0 ps
    * - strips' port registers against the block's mean arrival
      - SS −13.6 to +3.3 ps, FF −4.4 to +4.9 ps
      - the same
    * - slice setup / hold, power, IR drop
-     - +46.5 / +6.5 ps, 39.31 mW, 0.37% (slice-signoff-9)
+     - +46.5 / +6.5 ps, 39.31 mW, 0.37% (release-1.1)
      - the same slice
    * - slice clock latency and skew at SS
      - 179.7 ps and 11.9 ps (LVT tree)
      - the same
 
-Static IR drop at the top on the base (top-signoff-9): 1.39% on VDD (9.73 mV) and 1.60% on VSS (11.2 mV),
-against 2%. The top's own cells draw 65.5 mW on the workload (the sum of that run's instance table), which
-with the eight slices at 39.31 mW gives about 380.0 mW.
+Static IR drop at the top (release-1.1, the base and the release alike): 1.39% on VDD (9.73 mV) and 1.60% on
+VSS (11.2 mV), against 2%. Power on the workload at TT: 379.96 mW with the eight slices at 39.31 mW each (the
+sign-off command's figure, base and release). The top's 13,619 ``clk`` registers are clocked from 506.4 to
+545.2 ps at SS (mean 521.1 ps), and its port registers lie within 14.7 ps of that mean.
 
 Hand-off
 ========

@@ -41,8 +41,14 @@ base-route-3     ECO setup target 31 ps (only the ECO and final stages rerun)   
                                                                                    the output ``cpr_fb_quad[24]``, port
                                                                                    hold 13.3 ps; port-slack 30.6 / 14.2
 base-route-4     ECO setup target 33 ps (only the ECO and final stages rerun)      ECO: 3,120 swaps, 0 endpoints left
-                                                                                   (33.0 / 18.3 ps in the flow); the
-                                                                                   final base, judged by top-signoff-9
+                                                                                   (33.0 / 18.3 ps in the flow); flat
+                                                                                   (flat-base-4): port setup 25.0 ps
+base-route-5     outputs' own setup target, 75 ps in the flow's view               ECO: 3,124 swaps (``cpr_fb_quad[24]``'s
+                 (``ECO_OUTPUT_SETUP_TARGET``; only the ECO and final stages       INVx1 to SLVT, ``[27]``'s to LVT), 0
+                 rerun; the release run built it from the floorplan)               endpoints left; top-timing-3: +33.1 /
+                                                                                   +14.0 ps; flat (flat-base-5): port
+                                                                                   setup 34.3 ps, hold 13.1 ps; the
+                                                                                   final base
 ================ ================================================================= ========================================
 
 base-route-1's first try of the top failed in the ECO stage on a missing variable; the stage was rerun
@@ -83,8 +89,18 @@ path's INVx1 (RVT) behind the LVT register's output (145 ps of slew) was left sl
 same flat timing read 33.6 ps on every port path: the change moves the mean enough that another register
 becomes the reference. Which register is nearest the mean is decided by fractions of a picosecond, and the
 arrivals of registers that close to the mean differ by several picoseconds once derated; that makes the
-flat port figures move by up to 8 ps between layouts that differ by a few cells. It stays open on the base
-(``signoff/pending``).
+flat port figures move by up to 8 ps between layouts that differ by a few cells.
+
+The top alone times that output against another reference. On base-route-4, read in OpenROAD from
+top-signoff-9's netlist and SS parasitics, ``cpr_fb_quad[24]`` had 65.5 ps of setup: its reference,
+``g_row[2].u_row.g_engine[4].g_own.g_result_stage.result_stage[105]``, arrived at 551.9 ps with no pessimism to
+remove, where flat timing's arrived at 485.6 ps and gave back 25.9 ps. The data path was the same to 0.2 ps.
+So the threshold stage, which times the top alone, saw the output 40 ps better than flat timing and left it.
+base-route-5 gives outputs a target of their own, 75 ps in the flow's view (``ECO_OUTPUT_SETUP_TARGET``), which
+swapped that path's INVx1 to SLVT and ``cpr_fb_quad[27]``'s to LVT, four swaps in all. Flat timing (flat-base-5)
+then read 34.3 ps of setup on every port path and 13.1 ps of hold, every mode met, and the row in
+``signoff/pending`` was taken out. The sign-off timer on the top alone (top-timing-3) read +33.1 / +14.0 ps, as
+on base-route-4.
 
 The 1.2 ps of release 1.0
 -------------------------
@@ -121,6 +137,10 @@ eco-route-1      each cell on the nearest free spare of its kind to the centre o
 eco-route-2      every cell of the part on the free spare of its kind nearest the       routed clean; on base-route-4
                  part's centre (the centres of the existing nets it reads)              (eco-signoff-3): setup +29.1 ps,
                                                                                         hold +13.9 ps, every mode
+eco-route-3      the same edits on base-route-5 (``make eco-map`` wrote the same        routed clean; eco-timing-1:
+                 ``eco/csc_top.changes``): release 1.1's top                            +29.1 / +13.9 ps; flat
+                                                                                        (flat-eco-5): port paths 33.6 /
+                                                                                        13.0 ps
 ================ ====================================================================== ================================
 
 Both routes held every other net as special wiring and spliced the touched nets back. The router warned of 8
@@ -136,46 +156,236 @@ the change, failed (bist_pair_overflow, 8 failures).
 Figures
 -------
 
-Release 1.0 against the 1.1 base and release 1.1. The base is base-route-4 with the slice of base-route-2;
-the release is the same slice with eco-route-2. Sign-off figures are the sign-off command's own, over every
-mode at SS (setup) and FF (hold), with its extraction.
+Release 1.0 against the 1.1 base and release 1.1. The base is base-route-5 with the slice of base-route-2;
+the release is the same slice with eco-route-3. Every 1.1 figure below is from the release run (release-1.1,
+below) unless a run is named; release 1.0's are from its release run (runs record *Release 1.0*). Sign-off
+figures are the sign-off command's own, over every mode at SS (setup) and FF (hold), with its extraction.
 
 ========================================= ========================== ========================== ==========================
 figure                                    release 1.0                1.1 base                   release 1.1
 ========================================= ========================== ========================== ==========================
-slice sign-off                            PASS (slice-signoff-7)     PASS (slice-signoff-9)     same slice
-slice setup / hold                        +44.8 / +9.8 ps            +46.5 / +6.5 ps            same
+sign-off, release form                    slice PASS, top PASS       slice PASS, top PASS       ECO'd top FAIL (goal
+                                                                                                cells_added, see below)
+slice setup / hold                        +44.8 / +9.8 ps            +46.5 / +6.5 ps (lower:    same slice
+                                                                     see below)
 slice power, IR drop                      39.33 mW, 0.60%            39.31 mW, 0.37%            same
 slice clock latency / skew at SS          201 / 27.3 ps              179.7 / 11.9 ps            same
+                                                                     (slice-signoff-9)
 top setup / hold (sign-off)               +23.9 / +11.1 ps           +33.1 / +14.0 ps           +29.1 / +13.9 ps
 CPR and FEC port paths (port-slack)       23.9 / 13.9 ps (sign-off   33.1 / 14.0 ps             33.1 / 13.9 ps
                                           timer; 25.1 / 13.2 as
                                           recorded then)
-port paths in flat timing                 26.0 / 6.9 ps              25.0 / 13.1 ps             33.6 / 13.0 ps
-flat timing, every path                   +26.0 / +6.9 ps            +25.0 / +10.0 ps           +18.4 / +10.0 ps
-strips' port registers vs the mean        SS −7.1..+2.3,             SS −13.6..+3.3,            same as the base
+port paths in flat timing                 26.0 / 6.9 ps              34.3 / 13.1 ps             33.6 / 13.0 ps
+flat timing, every path                   +26.0 / +6.9 ps            +34.3 / +10.0 ps           +18.4 / +10.0 ps
+strips' port registers vs the mean        SS −7.1..+2.3,             SS −13.6..+3.3,            the same as the base
                                           FF +2.2..+10.6 ps          FF −4.4..+4.9 ps
-spare cells                               none                       slice 253 (1.30%),         8 used, 2 spare ties
+spare cells                               none                       slice 253 (1.29%),         8 used, 2 spare ties
                                                                      top 990 (1.32%)
-top IR drop, VDD / VSS                    1.50% / 1.69%              1.39% / 1.60%              not analysed apart
-top power on the workload                 381.1 mW                   about 380.0 mW (65.5 mW    not analysed apart
-                                                                     top cells + 8 x 39.31)
+top IR drop, VDD / VSS                    1.50% / 1.69%              1.39% / 1.60%              1.39% / 1.60%
+top power on the workload                 381.1 mW                   379.96 mW                  379.96 mW
 SLVT share, slice / top                   2.1% / 10.3%               2.8% / 10.3%               2.8% / 10.3%
 ``ID``                                    0x4353_4301                0x4353_4301                0x4353_4302
+``make signoff``                          exit 1 (flat hold)         one run for both: exit 2, on the ECO's
+                                                                     cells_added alone
 ========================================= ========================== ========================== ==========================
 
-The top's power figure above is the sum of top-signoff-9's instance table plus the slices' own runs, added by
-hand; the run's report gives its own figure.
+The slice's hold is the one figure of release 1.0 that the base does not keep: +6.5 ps against +9.8 ps, still
+met. Its worst path is a slice input, ``in_sym[237]`` to ``r0_sym[237]``, timed against the register nearest
+the slice's mean arrival; on the LVT tree that capture register clocks 17.4 ps after the reference at FF. In
+the top the same paths start at the spine's registers, and flat timing reads every hold path at +10.0 ps or
+more.
 
-State when this record was written
------------------------------------
+The first whole runs of the top
+-------------------------------
 
 slice-signoff-9 gave SIGNOFF PASS (whole, with --record). top-signoff-9 and eco-signoff-3 (whole, with
---record) had passed every check that had finished: 21 and 19 of them, with DRC, mutants and the record still
-running. Their verdicts are not claimed here. No release run of 1.1 (a clean clone, ``make signoff`` and
-``make handoff``) has been made, so ``lock`` has passed only in this working copy, and ``make signoff`` has not
-been run as one; by the requirements' definition release 1.1 is not signed off. CI (``.ci/run`` on a clean
-clone of 67cfafd, empty HOME) passed.
+--record) ran side by side at ``-j 5``. eco-signoff-3 was stopped at 23:51 UTC by our memory watch, which
+stops the ECO's run when less than 1.5 GB is left, after 19 checks had passed; top-signoff-9 had passed 21
+checks when the working session ended, and died with it, with DRC, the audits of the constraints and the
+record unfinished. An earlier version of this record said both were still running. Neither wrote a verdict
+or a record. The slice's rows of ``runs/signoff.csv`` were written by slice-signoff-9; they were restored by
+hand, with the same values, after an unrelated checkout had reverted the file.
 
-The slice's rows of ``runs/signoff.csv`` were written by slice-signoff-9; they were restored by hand, with the
-same values, after an unrelated checkout had reverted the file.
+Records of the final base and the release's top
+-----------------------------------------------
+
+A whole top run spends most of its time in three single-threaded audits of the constraints, one a mode, each
+about 40 minutes at this size; at ``-j 6`` two ran side by side and the third after them. The record's figures
+come from eight checks, so base-route-5 and eco-route-3 were recorded by runs of those checks alone, with
+``--record``, side by side at ``-j 6`` and ``-j 5``::
+
+    signoff run signoff/csc_top.toml --only lock,bench,size,placement,routing,power,slack,constrained,exceptions --record
+    signoff run signoff/csc_top_eco.toml --only lock,bench,size,placement,routing,power,slack,constrained,exceptions --record
+
+top-record-1 passed 9 checks in 5,516 s (setup +33.1 ps, hold +14.0 ps, 379.96 mW, 97,329 timed endpoints),
+eco-record-1 passed 9 in 5,524 s (+29.1 / +13.9 ps, 379.96 mW, 97,332). They wrote the top's rows anew and
+the ECO's for the first time (commit c4b97af). Every other check was left to the release run.
+
+The release run
+---------------
+
+The release candidate is commit c4b97af. It was cloned into ``/work/rel``, beside the folder that holds the
+specification's locked limits so that ``lock`` compares them, and run with an empty HOME and a clean
+environment (PATH, the flow's, kit's and Python's locations only)::
+
+    make signoff SIGNOFF_JOBS=14
+    make handoff
+
+``make signoff`` ran from 03:51 to 06:25 UTC (2 hours 33 minutes, the build from the RTL included) and exited 2:
+its recipe, which runs every step and fails if any fails, failed on the ECO's sign-off run alone. ``make
+handoff`` ran to 06:28 UTC and exited 0: 16 files a level, each read back; the top's are the ECO'd top's
+(its netlist is the ECO's routed netlist, ``6c62c8e8...``).
+
+The build. Synthesis and layout of both levels and the ECO ran from the RTL in the clone, the top from the
+floorplan. These files came out the same byte for byte as in the working tree (MD5): the slice's final DEF
+(``b680ac7d...``), GDS, LEF, netlist after synthesis and slow and fast views; the top's final DEF
+(``c2fa00ae...``), GDS, routed netlist and netlist after synthesis; the ECO'd top's DEF (``76b5d4c6...``),
+GDS and routed netlist; and the patched copy's synthesis. base-route-5 had been built in the working tree by
+rerunning only the threshold and final stages, so this is also the check that the committed files rebuild it
+from the floorplan.
+
+The sign-off command, in its release form (summary lines of its reports, ``build/signoff/*/report.json``)::
+
+    SIGNOFF PASS csc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (638 s)
+    SIGNOFF PASS csc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                (3,262 s)
+    SIGNOFF FAIL csc_top_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults  (3,198 s)
+
+``lock`` passed in all three (``0 of 2 locked files are missing or changed``, ``0 locked limits files of this
+name are not included`` at both levels; one item in the ECO's configuration, which takes the top's limits).
+``record`` passed in all three: every main figure equal to the recorded one.
+
+================================== ====================== ====================== ======================
+figure                             csc_slice              csc_top (base)         csc_top_eco (release)
+================================== ====================== ====================== ======================
+verdict                            SIGNOFF PASS           SIGNOFF PASS           SIGNOFF FAIL (goals)
+checks passed                      29                     30                     30, 1 failed
+setup at SS, every mode            +46.5 ps               +33.1 ps               +29.1 ps
+hold at FF, every mode             +6.5 ps                +14.0 ps               +13.9 ps
+port registers against the mean    6.1 ps (SS)            14.7 ps (SS)           14.7 ps (SS)
+clk registers' arrival at SS       (slice-signoff-9:      506.4 to 545.2 ps,     the same tree
+                                   179.7 ps, skew 11.9)   mean 521.1 ps
+static IR drop, VDD / VSS          0.37% / 0.34%          1.39% / 1.60%          1.39% / 1.60%
+power on the workload at TT        39.31 mW               379.96 mW              379.96 mW
+outline                            12,272.8 um²           171,998 um²            171,998 um²
+mutants, all / control             30 of 30, 20 of 20     29 of 30, 20 of 20     28 of 30, 20 of 20
+coverage, lines / branches         100% / 100%            99.4% / 98.7%          99.4% / 98.7%
+DRC windows                        36 of 133              357 of 1,782           357 of 1,782
+frozen (placement, base layers,    n/a                    n/a                    0 changes each
+pins, pin order, outline, clock
+tree)
+goals                              2 of 2                 3 of 3                 7 of 8: cells_added 1
+                                                                                 (at most 0); nets
+                                                                                 rerouted 23 (at most 25)
+seconds                            638                    3,262                  3,198
+================================== ====================== ====================== ======================
+
+The top's survivor is mutant 18, argued undetectable before (runs record *Mutants*). The ECO's draw, on the
+patched copy, also left mutant 22: bit 2 of log entry 8 (``u_bist.g_log[8].entry_next``, the mask bit of a
+slice's third SRAM) stuck at 0. No bench case reads a ninth log entry with that bit set, so it survives; it
+lies in logic that the base shares, and the base's draw did not pick it. It is listed open: it needs a better
+test, not written yet.
+
+The ECO's failed goal is ``cells_added``, at 1. The instance lists of the base's and the release's DEF and
+netlist are the same (the frozen check's own dumps list the same 356,664 cells with the same masters and
+places, and its placement, base_layers and clock_tree items read 0 changes). The one cell is
+``spare_g063_tiehi``: its output is open in the base, as every spare tie-high's is, so the base's netlist
+gives it no connection (``TIEHIx1_ASAP7_75t_R spare_g063_tiehi ();``), and once the change connects it to
+``eco_g063_hi`` the figure counts it as added. ``frozen.except`` does not reach the figure: eco-frozen-1, with
+``except = ["spare_g063_tiehi"]``, failed "1 frozen.except names that match no change" and still read 1. The
+goal stays at 0. The row is open in ``signoff/pending`` as a fault of the command, and ``flow/eco_cells.py``
+(``make -f flow/Makefile LEVEL=csc_top eco-cells``, in ``make signoff`` from commit 6703c52) stands in: on
+the release run's build it read 0 cells added, removed, moved, resized or swapped of 356,664, and on a damaged
+copy (``eco-cells-damaged``: one cell renamed, one tie cell resized) it failed with 1 added, 1 removed and 1
+resized.
+
+Our own scripts, every step after the sign-off command:
+
+- SRAM reserve (slice): into a macro 401.4 ps (func) and 323.1 ps (bist) against the clock at SS, 351.4 and
+  273.1 ps with the 50 ps counted out; out of a macro 671.1 ps.
+- Port paths of the base top (``port-slack``): setup 33.1 ps at SS (``u_south.capture[1777]``), hold 14.0 ps
+  at FF (``u_south.capture[24]``), func and bist, on 4,368 endpoints; of the release's top 33.1 and 13.9 ps.
+- Floorplan checks of both levels: channels between slice rows 5.96 um, 16 chains of 92 to 908 flops at the
+  top and 6 of 706 to 711 in the slice; SLVT 2.8% of the slice's 19,565 cells and 10.3% of the top's 74,831.
+- Flat timing of the base (both netlists, the sign-off runs' parasitics, every mode at SS and FF): setup
+  +34.3 ps, hold +10.0 ps, port paths 34.3 / 13.1 ps, the strips' port registers −13.6 to +3.3 ps (SS) and
+  −4.4 to +4.9 ps (FF) from the mean arrival: PASS. Of the release: setup +18.4 ps (bist; +27.7 in func),
+  hold +10.0 ps, port paths 33.6 / 13.0 ps, the same arrivals: PASS.
+- Gate-level runs on the routed netlists (``gatesim``): scan shift through the slice's 6 chains, the top's 64
+  with stand-ins and the assembled top's 64; BIST 5,153 core cycles with no fault, a stuck bit, decoder,
+  transition and coupling faults. On the release's top with the patched bench (``gatesim-eco``) the same and
+  ``bist_pair_overflow`` (16 entries, ``log_overflow`` 1), ``bist_full`` (16, 0), ``bist_coupling_pair``
+  (16, 0) and ``bist_decoder_overflow`` (16, 1): 8 runs on the base and 12 on the release, every one passed,
+  with ``ID`` 0x4353_4302 on the release.
+- Four-state reset check (``xcheck``): 5,001 checks over 640 core cycles on the RTL, on the routed slice and
+  on the assembled top: PASS.
+- Spare tables: 23 groups and 253 cells in the slice (1.29% of 19,575 cells, every register within 21.1 um),
+  90 groups and 990 cells at the top (1.32% of 74,839, within 54.8 um), each equal to the committed
+  ``doc/spares_*.csv``.
+
+Every step passed; ``make signoff`` failed on the ECO's sign-off run alone. ``flow/eco_cells.py`` was not in
+the candidate; run afterwards on the clone's build it passed (above).
+
+The touched nets
+----------------
+
+``make -f flow/Makefile LEVEL=csc_top eco-slack`` read the release run's ECO sign-off netlist and SS and FF
+parasitics in the clone's build, one OpenROAD session a corner, with the slices' views (the script was run from
+the working tree's ``flow/``, whose ``eco_slack.tcl`` and Makefile target are the clone's). Slack through each of
+the 23 nets that the change routed, func mode (bist reads the same, shift more), the reports'
+``build/csc_top_eco/eco_slack_SS.txt`` and ``_FF.txt``::
+
+    func  SS setup  _11289_                       197.1 ps at u_bist.read_index_q[4]$_DFF_P_/QN
+    func  SS setup  _18545_                       141.3 ps at rebuffer90580/A
+    func  SS setup  _18546_                       159.0 ps at rebuffer90581/A
+    func  SS setup  _26460_                       220.1 ps at spare_g075_ao22/A2
+    func  SS setup  _26704_                    untimed
+    func  SS setup  _26730_                    untimed
+    func  SS setup  _28689_                       181.3 ps at spare_g056_nor2/A
+    func  SS setup  _28692_                        29.1 ps at spare_g056_ao22/A2
+    func  SS setup  _28693_                        34.2 ps at spare_g056_nor2/B
+    func  SS setup  _28696_                       126.3 ps at rebuffer94923/A
+    func  SS setup  _28697_                        94.5 ps at spare_g056_aoi21/B
+    func  SS setup  _28699_                       135.8 ps at spare_g075_nor2/A
+    func  SS setup  eco_count_over                 29.1 ps at spare_g075_nor2/B
+    func  SS setup  eco_drop                       29.1 ps at spare_g056_oai21/A2
+    func  SS setup  eco_g063_hi                untimed
+    func  SS setup  eco_low_clear                  34.2 ps at spare_g056_nor2/Y
+    func  SS setup  eco_middle_clear               29.1 ps at spare_g075_nor2/Y
+    func  SS setup  eco_overflow_d                 29.1 ps at spare_g056_oai21/Y
+    func  SS setup  eco_status_bit3               220.1 ps at u_bist.read_word[3]$_DFF_P_/D
+    func  SS setup  spare_g056_flop_scan_out      686.9 ps at spare_g075_ao22/B2
+    func  SS setup  spare_g056_lo              untimed
+    func  SS setup  spare_g070_lo              untimed
+    func  SS setup  spare_g075_lo              untimed
+    func  SS setup  worst over the 23 touched nets: 29.1 ps
+
+    func  FF hold   _11289_                        49.7 ps at u_bist.report_mid[92]$_DFF_P_/SI
+    func  FF hold   _18545_                        61.8 ps at _46870_/A2
+    func  FF hold   _18546_                       102.5 ps at _46871_/B2
+    func  FF hold   _26460_                       110.7 ps at spare_g075_ao22/A2
+    func  FF hold   _26704_                    untimed
+    func  FF hold   _26730_                    untimed
+    func  FF hold   _28689_                       100.0 ps at _46866_/A
+    func  FF hold   _28692_                       108.1 ps at _46870_/A1
+    func  FF hold   _28693_                       104.6 ps at _46869_/A
+    func  FF hold   _28696_                       128.8 ps at spare_g056_oai21/B
+    func  FF hold   _28697_                       100.6 ps at _46866_/B
+    func  FF hold   _28699_                       100.1 ps at _46868_/B
+    func  FF hold   eco_count_over                142.2 ps at spare_g075_nor2/B
+    func  FF hold   eco_drop                      106.8 ps at spare_g056_oai21/A2
+    func  FF hold   eco_g063_hi                untimed
+    func  FF hold   eco_low_clear                 124.9 ps at spare_g056_nor2/Y
+    func  FF hold   eco_middle_clear              142.2 ps at spare_g075_nor2/Y
+    func  FF hold   eco_overflow_d                 49.1 ps at spare_g056_oai21/Y
+    func  FF hold   eco_status_bit3                71.0 ps at u_bist.read_word[3]$_DFF_P_/D
+    func  FF hold   spare_g056_flop_scan_out       49.1 ps at spare_g056_oai21/A1
+    func  FF hold   spare_g056_lo              untimed
+    func  FF hold   spare_g070_lo              untimed
+    func  FF hold   spare_g075_lo              untimed
+    func  FF hold   worst over the 23 touched nets: 49.1 ps
+
+The worst setup through the change, 29.1 ps at SS, is the overflow flop's input (``u_bist.report_mid[24]`` to
+``spare_g056_flop/D``) and the top's worst path; the worst hold is 49.1 ps. The tie nets carry no timed path.
+The clock tree is unchanged: the ECO's ``frozen`` check read 0 changes on ``clock_tree`` (its cells, places and
+sinks), and the spare flop was on the tree in the base already.
+

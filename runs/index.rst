@@ -536,8 +536,8 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - 0
      - +14.0
      - n/a
-     - not finished at this writing
-     - 21 checks passed, DRC, mutants, clocks and record still running; IR 1.39% / 1.60%
+     - not finished
+     - 21 checks passed; died with the working session, DRC, the constraint audits and the record unfinished; IR 1.39% / 1.60%
      - same
    * - eco-signoff-3
      - csc_top_eco
@@ -546,8 +546,8 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - 0
      - +13.9
      - n/a
-     - not finished at this writing
-     - 19 checks passed (frozen, equivalence, slack among them), DRC, mutants, goals and record still running
+     - not finished
+     - 19 checks passed (frozen, equivalence, slack among them); stopped at 23:51 by our memory watch
      - same
    * - flat-base-4
      - both
@@ -589,3 +589,113 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - n/a
      - 16 files a level, read back; top 563.8 MB
      - same
+   * - base-route-5
+     - csc_top
+     - outputs' setup target 75 ps in the flow's view (ECO and final stages rerun): the 1.1 base
+     - flow 33.0
+     - n/a
+     - flow 18.3
+     - n/a
+     - router 0
+     - 3,124 swaps (4 more, on cpr_fb_quad[24] and [27])
+     - same
+   * - top-timing-3
+     - csc_top
+     - sign-off slack alone on base-route-5
+     - +33.1
+     - 0
+     - +14.0
+     - n/a
+     - n/a
+     - same as base-route-4
+     - same
+   * - flat-base-5
+     - both
+     - flat timing on slice-signoff-9 and top-timing-3
+     - +34.3 (port paths 34.3)
+     - 0
+     - +10.0 (port paths 13.1)
+     - n/a
+     - n/a
+     - every margin met; the pending row closed
+     - same
+   * - eco-route-3
+     - csc_top
+     - ECO on base-route-5 with the same edits (eco/csc_top.changes unchanged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - router 0, 0 antenna
+     - 8 places inside a clock rule's spacing (warning)
+     - same
+   * - eco-timing-1
+     - csc_top_eco
+     - sign-off slack alone on eco-route-3
+     - +29.1
+     - 0
+     - +13.9
+     - n/a
+     - n/a
+     - n/a
+     - same
+   * - flat-eco-5
+     - both
+     - flat timing on slice-signoff-9 and eco-timing-1
+     - +18.4 (port paths 33.6)
+     - 0
+     - +10.0 (port paths 13.0)
+     - n/a
+     - n/a
+     - every margin met
+     - same
+   * - eco-slack-1
+     - csc_top_eco
+     - make ... eco-slack on eco-timing-1: slack through the 23 routed nets
+     - +29.1
+     - n/a
+     - +49.1
+     - n/a
+     - n/a
+     - tie nets untimed
+     - same
+   * - top-record-1
+     - csc_top
+     - --only lock,bench,size,placement,routing,power,slack,constrained,exceptions --record on base-route-5
+     - +33.1
+     - 0
+     - +14.0
+     - n/a
+     - n/a
+     - 9 checks passed, 379.96 mW; record rows written
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - eco-record-1
+     - csc_top_eco
+     - the same checks with --record on eco-route-3
+     - +29.1
+     - 0
+     - +13.9
+     - n/a
+     - n/a
+     - 9 checks passed; the ECO's record rows written
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - release-1.1
+     - all
+     - clean clone of c4b97af, make signoff SIGNOFF_JOBS=14 and make handoff
+     - +46.5 / +33.1 / +29.1
+     - 0
+     - +6.5 / +14.0 / +13.9
+     - n/a
+     - 357 of 1,782 windows at the top, clean outside stock rules
+     - slice PASS, top PASS, ECO FAIL on goal cells_added (tool, open); own scripts all passed; make signoff exit 2
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - eco-frozen-1
+     - csc_top_eco
+     - --only frozen with frozen.except naming spare_g063_tiehi (not committed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - failed: the name matches no change; cells_added still 1
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_
