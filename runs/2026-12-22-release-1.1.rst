@@ -17,8 +17,9 @@ What changed against release 1.0, and why:
 - Spare groups (``flow/spares.tcl``) after the first global placement, held by ``flow/spare_hold.tcl``, tabled
   by ``flow/spare_table.py`` (specification, section *Spare cells and metal changes*).
 - The slice's clock tree takes the top's LVT buffers (``CTS_BUF_LIST``), see *The CPR window* below.
-- The threshold stage (``flow/eco.tcl``) aims at 31 ps of setup and 16 ps of hold on the port paths in the
-  flow's view, and can move a port register's clock leaf where its data path has no swap left.
+- The threshold stage (``flow/eco.tcl``) aims at 33 ps of setup (75 ps on outputs, from base-route-5) and
+  16 ps of hold on the port paths in the flow's view, and can move a port register's clock leaf where its data
+  path has no swap left.
 - ``port-slack`` runs in OpenROAD, as sign-off does (below, *The 1.2 ps of release 1.0*).
 
 Layouts, in order (the top on 8 threads, the slice on 4; each builds from the floorplan):
