@@ -14,7 +14,7 @@ LAYOUT = $(MAKE) -f flow/Makefile WORK_DIR=$(BUILD)
 SIGNOFF_JOBS ?= 4
 
 .PHONY: test ci model-test vectors synth slice-place slice-abstract top-place bench mutants equiv-ci early \
-	floorplan-check layout-check xcheck-ci scan-ci slice-final top-final signoff handoff eco-tree eco-map eco-final clean
+	floorplan-check layout-check eco-bench xcheck-ci scan-ci slice-final top-final signoff handoff eco-tree eco-map eco-final clean
 
 # reference model and vectors
 model-test:
@@ -53,6 +53,10 @@ bench:
 	signoff run signoff/csc_top.toml --only lock,design,bench --out build/signoff/ci_top_bench -j $(SIGNOFF_JOBS)
 	signoff run signoff/csc_slice.toml --only lock,design,bench --out build/signoff/ci_slice_bench -j $(SIGNOFF_JOBS)
 
+# release 1.1's patched copy (make eco-tree) on the same bench check
+eco-bench: eco-tree
+	signoff run signoff/csc_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench -j $(SIGNOFF_JOBS)
+
 # coverage joins the mutants from the RTL freeze on
 mutants:
 	signoff run signoff/csc_top.toml --only mutants,coverage --out build/signoff/ci_top_mutants -j $(SIGNOFF_JOBS)
@@ -75,7 +79,7 @@ scan-ci: slice-place
 	$(MAKE) scan-slice GATESIM_TOP=$(SLICE)/5_dpl.v GATESIM_NAME=ci_slice
 
 # the test command of the README
-test: model-test bench mutants synth slice-place layout-check floorplan-check equiv-ci early xcheck-ci scan-ci
+test: model-test bench eco-bench mutants synth slice-place layout-check floorplan-check equiv-ci early xcheck-ci scan-ci
 	@echo "CI PASS"
 
 ci: test

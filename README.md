@@ -168,7 +168,8 @@ The runs record *Release 1.1* gives the runs behind each figure.
 ## Building and testing
 
 The test command is `make test` (CI calls it through `.ci/run`). It runs the reference model's tests, the
-sign-off command's bench and mutant checks on both levels, both syntheses, the slice's flow to detailed
+sign-off command's bench and mutant checks on both levels, its bench check on release 1.1's patched copy
+(`make eco-bench`), both syntheses, the slice's flow to detailed
 placement with its layout and floorplan checks, equivalence of the placed slice netlist, the early sign-off of
 both levels, the four-state reset check and the scan shift through the slice's chains. It takes about 20
 minutes. Other targets: `make vectors` (regenerates tests/cases from the
