@@ -212,9 +212,10 @@ The runs named are in ``runs/index.rst``.
        6 to 8 ps ahead of the top's own at FF, and the threshold stage balances the port paths at 33 ps of setup
        and 16 ps of hold, the outputs at 75 ps in its own view, since flat timing times them against an
        earlier reference.
-     - flat timing on the base and on the release in the release run (release-1.1: CPR input hold 13.1 and
-       13.0 ps, port setup 34.3 and 33.6 ps, every margin met); ``make signoff`` from a clean clone failed (exit 2),
-       on the ECO configuration's ``cells_added`` alone, which is open (runs record *Release 1.1*)
+     - flat timing on the base and on the release in the release runs (release-1.1 and release-1.1b: CPR
+       input hold 13.1 and 13.0 ps, port setup 34.3 and 33.6 ps, every margin met); ``make signoff`` from a
+       clean clone failed (exit 2), on the ECO configuration's ``cells_added`` alone, which is open as a fault
+       of the command (runs record *Release 1.1*)
    * - E2
      - With 15 entries logged, one row's two slices fail the same read. The second report is dropped, and a
        bit defined as "a report arrives with 16 logged" stays clear.

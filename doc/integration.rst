@@ -30,10 +30,12 @@ Release 1.1 is the 1.1 base with a metal change on its top. The base is both lev
 cells and with the revision field of ``ID`` in tie cells of its own (the slice of base-route-2 and the top of
 base-route-5). The change steps the revision to 0x02 and adds ``BIST_STATUS[3]``,
 ``log_overflow`` (*Cycle-slip corrector: interface*, section *Register map*). The release is the base's slice
-with the ECO'd top (eco-route-3), release candidate commit c4b97af. Its release run (release-1.1) rebuilt
-every file from a clean clone, byte for byte, and gave every figure in this section. The sign-off command
+with the ECO'd top (eco-route-3), release candidate commit 0289e40. Its release run (release-1.1b) rebuilt
+every file from a clean clone, byte for byte, and gave every figure in this section; the first release run
+(release-1.1, of commit c4b97af) built the same files and gave the same figures. The sign-off command
 passed the slice and the base top in its release form; on the ECO'd top it failed one goal, ``cells_added``,
-which counts a spare tie-high that the base holds unconnected as a new cell (open, see the README). The sections after this one give release 1.0's figures, as history, where
+which counts a spare tie-high that the base holds unconnected as a new cell (open as a fault of the
+command, ``csc_top_eco:goals:cells_added`` in ``signoff/pending``; see the README). The sections after this one give release 1.0's figures, as history, where
 this section or the runs record *Release 1.1* gives a newer one.
 
 Spare cells. Each level has groups of a scan flop, NAND2, NOR2, INV, BUF, XOR2, AOI21, OAI21, AO22 and a
@@ -880,22 +882,26 @@ These figures are estimates or rest on checks that were not made in full:
 
 The open items of the design are these (*Skalica-CSC*, section *What is open*):
 
-- Release 1.1 has had no release run: ``make signoff`` and ``make handoff`` from a clean clone were not run
-  as one, though each of their parts ran on the same files (runs record *Release 1.1*).
-- Flat timing on the 1.1 base reads 25.0 ps of setup (as printed) on the CPR output ``cpr_fb_quad[24]``,
-  under the 25 ps margin by less than 0.05 ps; the reference register nearest the block's mean arrival decides
-  it (``signoff/pending``). On the release every flat margin passes, and the CPR inputs' hold reads 13.1 ps on
-  the base and 13.0 ps on the release, where release 1.0 read 6.9 ps.
+- Release 1.1 is not signed off: in its release runs (release-1.1 and release-1.1b) the sign-off command's
+  goal ``cells_added`` read 1 on the ECO'd top, where no cell was added, so ``make signoff`` exits 2. The
+  row is open in ``signoff/pending`` as a fault of the command, and ``eco-cells`` stands in (0 cells added,
+  removed, moved, resized or swapped of 356,664). Every other check and every own script passes, flat
+  timing included: the CPR inputs' hold reads 13.1 ps on the base and 13.0 ps on the release, where release
+  1.0 read 6.9 ps.
 - One mutant survives that no test can see at the specified clocks (runs record *Mutants*), mutant 18 on
-  the armed synchronizer's first stage. It is noted again by release-1.0.
+  the armed synchronizer's first stage, in the base's draw and the ECO's.
+- A ``log_overflow`` that set one cycle late would pass the bench, whose status reads are about 22 core
+  cycles apart.
+- The slice's own hold margin is +6.5 ps (release 1.0: +9.8 ps), on a slice input against the slice's mean
+  arrival reference; flat timing reads every hold path at +10.0 ps or more.
+- The ECO's route leaves 8 places where a new wire stands inside a clock net's doubled spacing (DRT-9801).
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
-  corner. The collar paths inside the slices are timed in bist mode by the slice's own sign-off
-  (slice-signoff-7) and by flat timing (routed_10), which met every mode.
+  corner. The collar paths inside the slices are timed in bist mode by the slice's own sign-off and by
+  flat timing, which met every mode (release-1.1b).
 - The SRAM timing and power rest on the kit's typical-only fakeram views and abstracts, and the fakeram
   cells are empty in the GDS (section *SRAMs*). The power and the IR drops are therefore estimates.
-- The top's DRC has judged 654 of the die's 1,782 windows on the final layout, in three draws. The rest
-  have not been run.
-
+- The top's DRC judges a draw of 357 of the die's 1,782 windows in each sign-off run (the same draw in
+  release-1.1 and release-1.1b); the rest of the release's top has not been run.
 
 Pin tables
 ==========

@@ -186,8 +186,9 @@ top IR drop, VDD / VSS                    1.50% / 1.69%              1.39% / 1.6
 top power on the workload                 381.1 mW                   379.96 mW                  379.96 mW
 SLVT share, slice / top                   2.1% / 10.3%               2.8% / 10.3%               2.8% / 10.3%
 ``ID``                                    0x4353_4301                0x4353_4301                0x4353_4302
-``make signoff``                          exit 1 (flat hold)         one run for both: exit 2, on the ECO's
-                                                                     cells_added alone
+``make signoff``                          exit 1 (flat hold)         exit 2 (one run for both), the same run
+                                                                     on the ECO's cells_added
+                                                                     alone
 ========================================= ========================== ========================== ==========================
 
 The slice's hold is the one figure of release 1.0 that the base does not keep: +6.5 ps against +9.8 ps, still
@@ -283,8 +284,8 @@ seconds                            638                    3,262                 
 The top's survivor is mutant 18, argued undetectable before (runs record *Mutants*). The ECO's draw, on the
 patched copy, also left mutant 22: bit 2 of log entry 8 (``u_bist.g_log[8].entry_next``, the mask bit of a
 slice's third SRAM) stuck at 0. No bench case reads a ninth log entry with that bit set, so it survives; it
-lies in logic that the base shares, and the base's draw did not pick it. It is listed open: it needs a better
-test, not written yet.
+lies in logic that the base shares, and the base's draw did not pick it. It was listed open here: it needed a better
+test, written afterwards (section *The second release run*).
 
 The ECO's failed goal is ``cells_added``, at 1. The instance lists of the base's and the release's DEF and
 netlist are the same (the frozen check's own dumps list the same 356,664 cells with the same masters and
@@ -390,3 +391,56 @@ The worst setup through the change, 29.1 ps at SS, is the overflow flop's input 
 The clock tree is unchanged: the ECO's ``frozen`` check read 0 changes on ``clock_tree`` (its cells, places and
 sinks), and the spare flop was on the tree in the base already.
 
+
+The second release run
+----------------------
+
+Three changes came after the first release run, on 2026-12-23:
+
+- A better bench test for mutant 22. The patched bench had folded the base's two-slice stuck-bit run
+  (``3:5:17:1,1:2:40:1``, whose ninth log entry is slice 1 with its third SRAM failing) into ``bist_clear``,
+  where slice 0's faults move that entry to slice 3. No run then left a ninth entry from slice 1 with mask
+  bit 2 set; the mutant sits on slice 1's term of ``u_bist.g_log[8].entry_next`` (a 25-bit ``$or`` whose top
+  bit is slice 1's number). A thirteenth run was refused by the design check (``bench/runs: 13 runs (at most
+  12)``, eco-mut-1), so the every-macro stuck-bit run of slice 6 now also has ``n:1:2:8:0``: slice 1 lane 2
+  reads 0 at 0x08, which fails bg0 M2 there in the same cycle as slice 6. Slice 1 ranks first and becomes
+  entry 8 (``0x9208_0004``), and slice 6 keeps the other fifteen entries (model: status ``0x1b07_100b``).
+  eco-mut-2 (the ECO configuration, lock, design, bench, coverage and mutants at -j8): 29 of 30 caught and
+  20 of 20 in control, mutant 22 caught by that run; coverage 99.4% / 98.7%.
+- The ``cells_added`` row of ``signoff/pending`` had a key of the project's own, so the command did not take
+  it as the open item it is; it is now keyed ``csc_top_eco:goals:cells_added``, and the command prints the
+  failed item with ``[open: tool: ...]``. Tried again on the same build (eco-retry-1, ``--only
+  frozen,goals``): ``cells_added`` 1, ``frozen`` 6 of 6 items at 0 changes. A start of
+  ``build/csc_top/final.odb`` in place of the DEF cannot be read by the command's OpenROAD (``incompatible
+  database schema revision 0.139 > 0.129``), so that was not committed.
+- CI runs the bench check of the ECO configuration on the patched copy (``make eco-bench``).
+
+The partition views were looked at again against the closing notes' warning that a view written with several
+corners loaded gets the slow delays: ``make ... views`` writes each corner in a session of its own with only
+that corner's Liberty read (``LIB_CORNER``), from constraints without driving cells. In the slice's views the
+cell_rise tables' median reads 348 ps (slow), 242 ps (typical) and 183 ps (fast).
+
+The release candidate is commit 0289e40, cloned into ``/work/rel`` beside the locked limits and run as before,
+with an empty HOME: ``make signoff SIGNOFF_JOBS=14`` from 07:39 to 10:22 UTC (2 hours 43 minutes; a CI run
+shared the machine for its first 23 minutes), exit 2, and ``make handoff`` to 10:26, exit 0 (16 files a
+level, each read back). The 14 built files named in *The release run* came out with the same MD5 sums as in
+the working tree and in release-1.1 (slice DEF ``b680ac7d...``, top DEF ``c2fa00ae...``, ECO DEF
+``76b5d4c6...``, ECO netlist ``6c62c8e8...``, the patched copy's synthesis ``d8b5b565...``). The summary
+lines::
+
+    SIGNOFF PASS csc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL csc_top_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+            fail cells_added: 1 (at most 0) [open: tool: ...]
+
+Every figure in the reports equals release-1.1's but two: the simulation time, and the ECO's
+``mutants_percent``, 96.7 (29 of 30, survivor 18) against 93.3. ``lock`` and ``record`` passed in all three.
+The release form admits no open item, so the ECO's configuration still fails. Our own scripts all passed
+with release-1.1's figures: SRAM reserve 401.4 / 323.1 / 671.1 ps; port paths 33.1 / 14.0 ps on the base and
+33.1 / 13.9 ps on the release; flat timing of the base +34.3 / +10.0 ps (ports 34.3 / 13.1 ps) and of the
+release +18.4 / +10.0 ps (ports 33.6 / 13.0 ps), arrivals −13.6 to +3.3 ps (SS) and −4.4 to +4.9 ps (FF);
+8 gate-level runs on the base and 12 on the release; xcheck three times; spare tables; ``eco-cells`` (the
+same cells, masters and places); floorplan checks and SLVT 2.8% / 10.3%.
+
+CI (``.ci/run`` with an empty HOME, a clean clone of 0289e40) passed in 1,398 s, with the ECO's bench check
+(16 of 16 items, 82 s).

@@ -699,3 +699,53 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - n/a
      - failed: the name matches no change; cells_added still 1
      - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - eco-retry-1
+     - csc_top_eco
+     - --only frozen,goals on the release-1.1 build, tried again (2026-12-23)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - frozen 6 of 6 at 0 changes; cells_added still 1
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - eco-mut-1
+     - csc_top_eco
+     - --only lock,design,bench,mutants,coverage with a thirteenth bench run (not committed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - design failed: 13 bench runs, at most 12; stopped
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - eco-mut-2
+     - csc_top_eco
+     - --only lock,design,bench,mutants,coverage with n:1:2:8:0 in the every-macro stuck-bit run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 checks passed; mutants 29 of 30 (survivor 18), 20 of 20; mutant 22 caught
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - ci5
+     - both
+     - clean clone of 0289e40, .ci/run with an empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - CI PASS in 1,398 s, the ECO's bench check included
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - release-1.1b
+     - all
+     - clean clone of 0289e40, make signoff SIGNOFF_JOBS=14 and make handoff
+     - +46.5 / +33.1 / +29.1
+     - 0
+     - +6.5 / +14.0 / +13.9
+     - n/a
+     - 357 of 1,782 windows at the top, clean outside stock rules
+     - same files and figures as release-1.1, ECO mutants 29 of 30; slice PASS, top PASS, ECO FAIL on cells_added (tool, open); own scripts all passed; make signoff exit 2
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_

@@ -16,13 +16,15 @@ edge and the FEC strip at the north edge), both of the 1.1 base. The placed leve
 
 **Status.** Release 1.0 is commit 91f0607. Release 1.1 is the 1.1 base, both levels laid out anew with spare
 cells and the revision of `ID` in tie cells, with a metal change on its top that steps the revision to 0x02
-and adds `BIST_STATUS[3]` (`log_overflow`). Its release run (release-1.1, runs record *Release 1.1*) rebuilt
-every level from a clean clone of commit c4b97af, byte for byte as in the working tree. The sign-off command in
+and adds `BIST_STATUS[3]` (`log_overflow`). Its latest release run (release-1.1b, runs record *Release 1.1*) rebuilt
+every level from a clean clone of commit 0289e40, byte for byte as in the working tree and as the first
+release run (release-1.1, of commit c4b97af), and gave the same figures. The sign-off command in
 its release form gave SIGNOFF PASS on the slice and on the base top. On the release's top
 (`signoff/csc_top_eco.toml`) it passed 30 checks, `frozen` among them, and failed one: its goal
 `cells_added` read 1 where no cell was added. The one cell is a spare tie-high that the base holds with its
 output open, which the command counts as new once the change connects it. That row is open in
-`signoff/pending` as a fault of the command; our own cell comparison (`eco-cells`) stands in for it and finds
+`signoff/pending` as a fault of the command (`csc_top_eco:goals:cells_added`, tried again in this release
+run and in eco-retry-1 with the same result); our own cell comparison (`eco-cells`) stands in for it and finds
 the same 356,664 cells, masters and places. Flat timing now passes every margin on the base and on the
 release. Every one of our own scripts passed. `make signoff` failed (exit 2) on the ECO's configuration alone. By the
 requirements' definition the design is signed off when one `make signoff` run gives SIGNOFF PASS at every
@@ -36,37 +38,37 @@ level and our own scripts pass. So release 1.1 is not signed off yet (see *What 
 | CPR port to FEC port | at most 272 cycles | 263 on every engine | bench `test=workload` |
 | feedback round trip | equal on every engine | 266 on every engine | bench `test=acquire` vectors |
 | BIST of all 80 macros | at most 6,000 core cycles | 5,153 | bench `test=bist` |
-| BIST fault cases | pass/fail and the fail log over AHB-Lite | stuck, decoder, transition and coupling faults each logged as March C- predicts, at RTL and on the assembled routed top | bench `test=bist_*`, release-1.1 |
-| `log_overflow` (release 1.1) | set when a failing report finds the log full | 15+2 set, exactly 16 clear, 14+2 clear, 17 set, cleared by a start and a core reset, at RTL; the first four on the ECO'd routed top | release-1.1 (the ECO's bench check and `gatesim-eco`) |
-| revision | 0x01 on the base, each metal change steps it | 0x4353_4301 / 0x4353_4302 | bench, release-1.1 (`gatesim-eco`) |
-| sign-off, csc_slice | SIGNOFF PASS | SIGNOFF PASS in the release form, 29 checks | release-1.1 (recorded by slice-signoff-9) |
-| sign-off, csc_top (base) | SIGNOFF PASS | SIGNOFF PASS in the release form, 30 checks | release-1.1 (recorded by top-record-1) |
-| sign-off, csc_top_eco (release's top) | SIGNOFF PASS, with no cell added, moved, removed or resized and no net rerouted beyond the 25 touched | **SIGNOFF FAIL**: 30 checks passed, `frozen` among them (placement, base layers, pins, pin order, outline and clock tree: 0 changes each), 23 nets rerouted, 0 cells removed, moved or resized; `goals` failed on `cells_added` = 1, a spare tie-high that the base holds unconnected (open, `signoff/pending`); `eco-cells`: 0 added, removed, moved, resized or swapped of 356,664 | release-1.1 (recorded by eco-record-1) |
-| outline, csc_slice | 12,150 to 12,400 um² (goal) | 12,272.8 um² (68.148 x 180.090 um) | release-1.1 |
-| outline, csc_top | at most 172,500 um² (goal) | 171,998 um² (214.272 x 802.710 um), unchanged | release-1.1 |
-| core clock, routed slice, every mode | 1.0 GHz at SS, hold at FF | setup +46.5 ps, hold +6.5 ps (extracted) | release-1.1 |
-| core clock, routed top, every mode | 1.0 GHz at SS, hold at FF | setup +33.1 / +29.1 ps, hold +14.0 / +13.9 ps (extracted, slices by their views) | release-1.1 |
-| CPR and FEC port paths, top | 25 ps of setup at SS, 10 ps of hold at FF (this block's margin) | setup 33.1 / 33.1 ps, hold 14.0 / 13.9 ps, every mode, in the sign-off command's timer | `port-slack` in release-1.1 |
-| flat timing, both levels extracted | setup and hold met in every mode | met: setup +34.3 / +18.4 ps, hold +10.0 / +10.0 ps | flat timing in release-1.1 |
-| CPR and FEC port paths, flat | 25 ps of setup, 10 ps of hold | setup 34.3 / 33.6 ps, hold 13.1 / 13.0 ps | flat timing in release-1.1 |
-| strips' port registers against the mean arrival of every clk register | within 20 ps at SS and FF | SS −13.6 to +3.3 ps, FF −4.4 to +4.9 ps (base) | flat timing in release-1.1 |
-| SRAM setup reserve | 50 ps on every SRAM pin path | worst path into a macro 401.4 ps (func) and 323.1 ps (bist) against the clock at SS, 351.4 and 273.1 ps with the reserve counted out; out of one 671.1 ps | `sram-slack` in release-1.1 |
-| clock insertion delay and skew | (no limit) | slice 179.7 ps and 11.9 ps at SS (slice-signoff-9); the top's 13,619 `clk` registers from 506.4 to 545.2 ps at SS (mean 521.1 ps) and 319.3 to 344.0 ps at FF, its port registers within 14.7 ps of the mean arrival at SS | slice-signoff-9, release-1.1 (the sign-off timing table) |
-| static IR drop in the slice | at most 1% | 0.37% VDD, 0.34% VSS | release-1.1 |
-| static IR drop at the top, bump feed points | at most 2% | 1.39% VDD (9.73 mV), 1.60% VSS (11.2 mV), base and release | release-1.1 |
-| power on the workload | (estimate 400 to 450 mW) | 379.96 mW with the eight slices at 39.31 mW each, base and release (TT, func) | release-1.1 |
+| BIST fault cases | pass/fail and the fail log over AHB-Lite | stuck, decoder, transition and coupling faults each logged as March C- predicts, at RTL and on the assembled routed top | bench `test=bist_*`, release-1.1b |
+| `log_overflow` (release 1.1) | set when a failing report finds the log full | 15+2 set, exactly 16 clear, 14+2 clear, 17 set, cleared by a start and a core reset, at RTL; the first four on the ECO'd routed top | release-1.1b (the ECO's bench check and `gatesim-eco`) |
+| revision | 0x01 on the base, each metal change steps it | 0x4353_4301 / 0x4353_4302 | bench, release-1.1b (`gatesim-eco`) |
+| sign-off, csc_slice | SIGNOFF PASS | SIGNOFF PASS in the release form, 29 checks | release-1.1b (recorded by slice-signoff-9) |
+| sign-off, csc_top (base) | SIGNOFF PASS | SIGNOFF PASS in the release form, 30 checks | release-1.1b (recorded by top-record-1) |
+| sign-off, csc_top_eco (release's top) | SIGNOFF PASS, with no cell added, moved, removed or resized and no net rerouted beyond the 25 touched | **SIGNOFF FAIL**: 30 checks passed, `frozen` among them (placement, base layers, pins, pin order, outline and clock tree: 0 changes each), 23 nets rerouted, 0 cells removed, moved or resized; `goals` failed on `cells_added` = 1, a spare tie-high that the base holds unconnected (open, `signoff/pending`); `eco-cells`: 0 added, removed, moved, resized or swapped of 356,664 | release-1.1b (recorded by eco-record-1) |
+| outline, csc_slice | 12,150 to 12,400 um² (goal) | 12,272.8 um² (68.148 x 180.090 um) | release-1.1b |
+| outline, csc_top | at most 172,500 um² (goal) | 171,998 um² (214.272 x 802.710 um), unchanged | release-1.1b |
+| core clock, routed slice, every mode | 1.0 GHz at SS, hold at FF | setup +46.5 ps, hold +6.5 ps (extracted) | release-1.1b |
+| core clock, routed top, every mode | 1.0 GHz at SS, hold at FF | setup +33.1 / +29.1 ps, hold +14.0 / +13.9 ps (extracted, slices by their views) | release-1.1b |
+| CPR and FEC port paths, top | 25 ps of setup at SS, 10 ps of hold at FF (this block's margin) | setup 33.1 / 33.1 ps, hold 14.0 / 13.9 ps, every mode, in the sign-off command's timer | `port-slack` in release-1.1b |
+| flat timing, both levels extracted | setup and hold met in every mode | met: setup +34.3 / +18.4 ps, hold +10.0 / +10.0 ps | flat timing in release-1.1b |
+| CPR and FEC port paths, flat | 25 ps of setup, 10 ps of hold | setup 34.3 / 33.6 ps, hold 13.1 / 13.0 ps | flat timing in release-1.1b |
+| strips' port registers against the mean arrival of every clk register | within 20 ps at SS and FF | SS −13.6 to +3.3 ps, FF −4.4 to +4.9 ps (base) | flat timing in release-1.1b |
+| SRAM setup reserve | 50 ps on every SRAM pin path | worst path into a macro 401.4 ps (func) and 323.1 ps (bist) against the clock at SS, 351.4 and 273.1 ps with the reserve counted out; out of one 671.1 ps | `sram-slack` in release-1.1b |
+| clock insertion delay and skew | (no limit) | slice 179.7 ps and 11.9 ps at SS (slice-signoff-9); the top's 13,619 `clk` registers from 506.4 to 545.2 ps at SS (mean 521.1 ps) and 319.3 to 344.0 ps at FF, its port registers within 14.7 ps of the mean arrival at SS | slice-signoff-9, release-1.1b (the sign-off timing table) |
+| static IR drop in the slice | at most 1% | 0.37% VDD, 0.34% VSS | release-1.1b |
+| static IR drop at the top, bump feed points | at most 2% | 1.39% VDD (9.73 mV), 1.60% VSS (11.2 mV), base and release | release-1.1b |
+| power on the workload | (estimate 400 to 450 mW) | 379.96 mW with the eight slices at 39.31 mW each, base and release (TT, func) | release-1.1b |
 | slice utilization | 54% | 53.3% placed (flow/check_floorplan.py), 54.6% routed (sign-off placement figure) | base-route-2, slice-signoff-9 |
-| spare cells | about 1 to 2% of each level | slice 23 groups, 253 cells (1.29% of 19,575), every register within 21.1 um; top 90 groups, 990 cells (1.32% of 74,839), within 54.8 um | `spare-table` in release-1.1 |
-| SLVT share | at most 25% a level | slice 2.8% of 19,565 kit cells, top 10.3% of 74,831 (base and release) | `vt-share` in release-1.1 |
-| scan chains | at most 1,000 flops (the plan: 713 in the slice, 911 on the top's clk, with the spares) | slice 6 chains of 706 to 711, top 15 of 907 or 908 (clk) and 1 of 92 (hclk) | floorplan checks in release-1.1 |
+| spare cells | about 1 to 2% of each level | slice 23 groups, 253 cells (1.29% of 19,575), every register within 21.1 um; top 90 groups, 990 cells (1.32% of 74,839), within 54.8 um | `spare-table` in release-1.1b |
+| SLVT share | at most 25% a level | slice 2.8% of 19,565 kit cells, top 10.3% of 74,831 (base and release) | `vt-share` in release-1.1b |
+| scan chains | at most 1,000 flops (the plan: 713 in the slice, 911 on the top's clk, with the spares) | slice 6 chains of 706 to 711, top 15 of 907 or 908 (clk) and 1 of 92 (hclk) | floorplan checks in release-1.1b |
 | synthesized cells | slice about 24,000, top about 14,000 (plan) | slice 16,461, top 31,778 (the release's patched copy 31,856) | sign-off size check |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; base top 29 of 30 (survivor 18) and 20 of 20; ECO 28 of 30 (survivors 18 and 22) and 20 of 20 | release-1.1 |
-| coverage | 90% of lines and branches | slice 100% and 100%; base top 99.4% of lines, 98.7% of branches; ECO 99.4% and 98.7% | release-1.1 |
-| equivalence | proved | routed slice and routed base top to the RTL and their syntheses; the ECO'd top to the patched RTL's synthesis (13,714 of 13,714 registers) and the patched RTL (5 of 45,992 points on random runs, as in the base); placed slice to the RTL in CI | release-1.1, CI |
-| DRC, LVS and routing | clean | LVS and routing pass at both levels and on the ECO; DRC passes on the windows drawn, with no marker outside the stock rules: slice 36 of 133, base top 357 of 1,782, ECO 357 of 1,782 | release-1.1 |
-| scan shift through every chain | every chain shifts | slice, top and assembled top pass on the routed netlists, base and release | `gatesim` and `gatesim-eco` in release-1.1 |
-| gate-level BIST, assembled top | within 6,000 core cycles | 5,153 with no fault and with each fault case | `gatesim` and `gatesim-eco` in release-1.1 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written and read back, 16 files a level; the top's are the ECO'd top's | `make handoff` in release-1.1 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; base top 29 of 30 (survivor 18) and 20 of 20; ECO 29 of 30 (survivor 18) and 20 of 20 | release-1.1b |
+| coverage | 90% of lines and branches | slice 100% and 100%; base top 99.4% of lines, 98.7% of branches; ECO 99.4% and 98.7% | release-1.1b |
+| equivalence | proved | routed slice and routed base top to the RTL and their syntheses; the ECO'd top to the patched RTL's synthesis (13,714 of 13,714 registers) and the patched RTL (5 of 45,992 points on random runs, as in the base); placed slice to the RTL in CI | release-1.1b, CI |
+| DRC, LVS and routing | clean | LVS and routing pass at both levels and on the ECO; DRC passes on the windows drawn, with no marker outside the stock rules: slice 36 of 133, base top 357 of 1,782, ECO 357 of 1,782 | release-1.1b |
+| scan shift through every chain | every chain shifts | slice, top and assembled top pass on the routed netlists, base and release | `gatesim` and `gatesim-eco` in release-1.1b |
+| gate-level BIST, assembled top | within 6,000 core cycles | 5,153 with no fault and with each fault case | `gatesim` and `gatesim-eco` in release-1.1b |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written and read back, 16 files a level; the top's are the ECO'd top's | `make handoff` in release-1.1b |
 
 Figures named by a sign-off run come from the sign-off command with its own extraction, over every mode at
 SS and FF. The SRAM timing comes from the kit's typical-only fakeram views, so every SRAM path figure is an
@@ -91,21 +93,21 @@ from here on. Changes since the freeze:
 
 ## What is open
 
-- Release 1.1 is not signed off. In its release run (release-1.1) the release's top failed one goal of its
+- Release 1.1 is not signed off. In its release runs (release-1.1 and release-1.1b) the release's top failed one goal of its
   configuration, `cells_added` (1, at most 0), so `make signoff` failed (exit 2). No cell was added: the spare
   tie-high `spare_g063_tiehi` stands in the base at the same place, with its output open as every spare
   tie-high's is, and the command counts it as added once the change connects it; its own `frozen` items read
   0 changes, and `frozen.except` does not reach the figure. This is open in `signoff/pending` as a fault of
   the command (a row whose reason starts with 'tool:'). `flow/eco_cells.py` (`eco-cells`, in `make signoff`)
   stands in: 0 cells added, removed, moved, resized or swapped of 356,664. The goal stays at 0.
-- Two surviving mutants. 18 (the armed synchronizer's first stage stuck at 1) is argued undetectable at the
-  specified clocks (runs record *Mutants*). 22, drawn in the release's run, holds bit 2 of log entry 8 (the
-  mask bit of the third SRAM of a slice) at 0, and the bench never reads a ninth log entry with that bit set. It needs a better test, which has not been written; the base's bench has the same gap, though the
-  base's draw did not pick that mutant.
+- One surviving mutant: 18 (the armed synchronizer's first stage stuck at 1), argued undetectable at the
+  specified clocks (runs record *Mutants*), in the base's draw and the ECO's. The ECO's mutant 22 of
+  release-1.1 (bit 2 of log entry 8 stuck at 0, on slice 1's term) is caught since the patched bench's
+  every-macro stuck-bit run also fails slice 1's third SRAM at one address (release-1.1b: 29 of 30).
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
   corner; the collar paths inside the slices are covered by the slice's own bist-mode timing and by flat
   timing in bist mode.
-- The top's DRC judges a draw of windows in each sign-off run: 357 of its 1,782 windows in release-1.1, at
+- The top's DRC judges a draw of windows in each sign-off run: 357 of its 1,782 windows in release-1.1b (the same draw as release-1.1), at
   the base and again on the release; release 1.0's three draws covered 654.
 - The SRAM figures rest on the kit's typical-only fakeram abstracts, and the fakeram cells are empty in the GDS.
 - The ECO's route leaves 8 places where a new wire stands inside the doubled spacing of a clock net's
@@ -137,8 +139,10 @@ SIGNOFF PASS at both levels in the release form; our flat timing failed its 10 p
 the router's timer; the sign-off command read 23.9 / 13.9 ps, under the 25 ps setup margin (runs record
 *Release 1.1*, section *The 1.2 ps of release 1.0*). It rebuilds from commit 91f0607 with `make signoff`.
 
-Release 1.1's candidate is commit c4b97af, whose release run is release-1.1 (runs record *Release 1.1*, section
-*The release run*); later commits add the `eco-cells` check, a row in `signoff/pending` and documents, and change no built file. Release 1.1 is built from this repository: `make slice-final top-final` builds the 1.1 base from the frozen
+Release 1.1's candidate is commit 0289e40, whose release run is release-1.1b (runs record *Release 1.1*,
+section *The second release run*). The first candidate, c4b97af (release-1.1), built the same files; 0289e40
+adds the `eco-cells` check, the better bench test in the patch, the `signoff/pending` row and the ECO's bench
+check in CI. Later commits change documents only. Release 1.1 is built from this repository: `make slice-final top-final` builds the 1.1 base from the frozen
 sources, and `make eco-final` the release's top from it. The change is `eco/release-1.1.patch` (RTL, reference
 model, benches, specification and interface text), which `make eco-tree` applies to a copy in
 `build/eco/src`; `make eco-map` maps its logic (`eco/csc_top_logic.txt`) onto the base's spare cells and
@@ -162,7 +166,8 @@ slice's views and the ECO'd top's.
 | `ID` | 0x4353_4301 | 0x4353_4301 | 0x4353_4302 |
 | `make signoff` | exit 1 (flat hold 6.9 ps) | one run for both: failed (exit 2), on the ECO's `cells_added` alone | the same run |
 
-Release 1.0's figures are from its release run (release-1.0), the 1.1 base's and release 1.1's from release-1.1.
+Release 1.0's figures are from its release run (release-1.0), the 1.1 base's and release 1.1's from release-1.1b
+(release-1.1 gave the same figures, but for the ECO's mutants, 28 of 30).
 The runs record *Release 1.1* gives the runs behind each figure.
 
 ## Building and testing
@@ -180,7 +185,8 @@ margins, scan shift and BIST on the routed netlists, the four-state check on the
 assembled top, the placed floorplan check and the SLVT share of each level). A release compares its figures
 with `runs/signoff.csv`, so a new layout is first judged by a whole run of each level with `--record`. The
 top's sign-off run alone took 54 minutes at `SIGNOFF_JOBS=14` in release-1.1, most of it in three
-single-threaded audits of the constraints (one a mode) and in the DRC; the whole `make signoff`, from the RTL, took 2 hours 33 minutes. Both levels build
+single-threaded audits of the constraints (one a mode) and in the DRC; the whole `make signoff`, from the RTL, took 2 hours 33 minutes (2 hours 43 minutes in release-1.1b, with a CI run
+beside it for 23 minutes). Both levels build
 from the floorplan to GDS in about 15 minutes on this 15-core machine at the pinned thread counts, and a build
 in a clean clone gives the same files byte for byte (top-route-10 and release-1.0).
 Release 1.1 adds `make eco-tree` (the patched copy), `make eco-map` (the change's edits onto the spare cells),
