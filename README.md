@@ -18,7 +18,8 @@ edge and the FEC strip at the north edge), both of the 1.1 base. The placed leve
 cells and the revision of `ID` in tie cells, with a metal change on its top that steps the revision to 0x02
 and adds `BIST_STATUS[3]` (`log_overflow`). Its latest release run (release-1.1b, runs record *Release 1.1*) rebuilt
 every level from a clean clone of commit 0289e40, byte for byte as in the working tree and as the first
-release run (release-1.1, of commit c4b97af), and gave the same figures. The sign-off command in
+release run (release-1.1, of commit c4b97af), and gave the same figures but one: the ECO's mutants,
+29 of 30 against 28, after a better bench test. The sign-off command in
 its release form gave SIGNOFF PASS on the slice and on the base top. On the release's top
 (`signoff/csc_top_eco.toml`) it passed 30 checks, `frozen` among them, and failed one: its goal
 `cells_added` read 1 where no cell was added. The one cell is a spare tie-high that the base holds with its
