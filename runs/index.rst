@@ -749,3 +749,13 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - 357 of 1,782 windows at the top, clean outside stock rules
      - same files and figures as release-1.1, ECO mutants 29 of 30; slice PASS, top PASS, ECO FAIL on cells_added (tool, open); own scripts all passed; make signoff exit 2
      - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - eco-drc-3, eco-drc-4
+     - csc_top_eco
+     - DRC alone with --seed 3 and --seed 4 on the release's top, side by side at -j 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped at about 56 of 357 windows each, for the session's time; no verdict
+     - not counted
+     - `Release 1.1 <2026-12-22-release-1.1.rst>`_
