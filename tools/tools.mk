@@ -52,4 +52,5 @@ include tools/equiv.mk
 include tools/xcheck.mk
 include tools/gatesim.mk
 include tools/flat.mk
+include tools/eco_unit.mk
 .DEFAULT_GOAL := $(default_goal)
