@@ -54,7 +54,7 @@ bench:
 	signoff run signoff/csc_slice.toml --only lock,design,bench --out build/signoff/ci_slice_bench -j $(SIGNOFF_JOBS)
 
 # release 1.1's patched copy (make eco-tree) on the same bench check
-eco-bench: eco-tree
+eco-bench: eco-tree eco-overflow-unit eco-overflow-late
 	signoff run signoff/csc_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench -j $(SIGNOFF_JOBS)
 
 # coverage joins the mutants from the RTL freeze on
