@@ -4,6 +4,7 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 STDCELL = $(PLATFORM)/verilog/stdcell
 XCHECK_RTL ?= rtl
 XCHECK_NETLIST ?= build/csc_slice/synth.v
+XCHECK_TB ?= tests/reset_x_tb.sv
 XCHECK_NAME ?= csc_top
 XCHECK_WORK = build/xcheck_work/$(XCHECK_NAME)
 
@@ -20,7 +21,7 @@ xcheck: xcheck-rtl xcheck-gates
 
 xcheck-rtl:
 	mkdir -p $(XCHECK_WORK)
-	$(XCHECK_RUN) -v $(XCHECK_CLOCK_GATE) tests/reset_x_tb.sv > $(XCHECK_WORK)/rtl.log 2>&1 \
+	$(XCHECK_RUN) -v $(XCHECK_CLOCK_GATE) $(XCHECK_TB) > $(XCHECK_WORK)/rtl.log 2>&1 \
 		|| { tail -n 20 $(XCHECK_WORK)/rtl.log; exit 1; }
 	grep "^PASS: " $(XCHECK_WORK)/rtl.log
 
@@ -29,5 +30,5 @@ xcheck-gates: $(XCHECK_NETLIST)
 	python3 tools/gatesim_cells.py $(addprefix --model ,$(XCHECK_MODELS)) --physical $(STDCELL)/empty.v \
 		-o $(XCHECK_WORK)/cells_vt.v $(XCHECK_NETLIST)
 	$(XCHECK_RUN) -nospecify $(addprefix -v ,$(XCHECK_MODELS) $(STDCELL)/empty.v $(XCHECK_WORK)/cells_vt.v) $(XCHECK_NETLIST) \
-		tests/reset_x_tb.sv > $(XCHECK_WORK)/gates.log 2>&1 || { tail -n 20 $(XCHECK_WORK)/gates.log; exit 1; }
+		$(XCHECK_TB) > $(XCHECK_WORK)/gates.log 2>&1 || { tail -n 20 $(XCHECK_WORK)/gates.log; exit 1; }
 	grep "^PASS: " $(XCHECK_WORK)/gates.log
