@@ -12,7 +12,9 @@ if {$mode ni {func bist shift}} {
 }
 
 # Core clock
-set period [expr {$mode eq "shift" ? 10000.0 : 1000.0}]
+# 1000 ps, or the speed grade's period where the grade's constraints set ::csc_core_period before reading this file
+set func_period [expr {[info exists ::csc_core_period] ? $::csc_core_period : 1000.0}]
+set period [expr {$mode eq "shift" ? 10000.0 : $func_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -61,24 +63,28 @@ set at_clk [at_mean_arrival clk]
 # slice captures it, and every result and feedback output is captured by one. The spine side of such a path is a
 # DFFHQNx1 clock-to-output (about 95 ps at SS) and at most 35 um of spine wire with one buffer (about 60 ps). The
 # slice side is a buffer and the setup of its port register (about 70 ps). Of the 970 ps left after uncertainty,
-# the spine gets 400 ps, over twice its estimate, and the slice keeps 570 ps.
+# the spine gets 400 ps, over twice its estimate, and the slice keeps 570 ps. A speed grade scales both with its
+# period (364 ps at 909 ps).
+set spine_budget [expr {round(0.4 * $func_period)}]
 set spine_inputs [get_ports {in_*}]
 set spine_outputs [get_ports {out_* fb_*}]
-set_input_delay {*}$at_clk -max 400 $spine_inputs
+set_input_delay {*}$at_clk -max $spine_budget $spine_inputs
 set_input_delay {*}$at_clk -min 0 $spine_inputs
-set_output_delay {*}$at_clk -max 400 $spine_outputs
+set_output_delay {*}$at_clk -max $spine_budget $spine_outputs
 set_output_delay {*}$at_clk -min 0 $spine_outputs
 
 # Configuration, reset and BIST interface
 # These ports are wired to one register for all slices: the configuration registers and the last reset stage in
 # the south strip, and the BIST controller's command and report stages at mid-spine, up to 800 um away. Repeated
 # every 100 um, such a wire takes about 400 ps after a 95 ps clock-to-output, so the top gets 700 ps and the slice
-# keeps 270 ps for its port register or its report register's clock-to-output.
+# keeps 270 ps for its port register or its report register's clock-to-output. A speed grade scales the top's
+# share with its period (636 ps at 909 ps).
+set remote_budget [expr {round(0.7 * $func_period)}]
 set remote_inputs [get_ports {cfg_* rst_n bist_enable bist_write bist_read bist_addr* bist_polarity bist_background}]
 set remote_outputs [get_ports bist_fail_*]
-set_input_delay {*}$at_clk -max 700 $remote_inputs
+set_input_delay {*}$at_clk -max $remote_budget $remote_inputs
 set_input_delay {*}$at_clk -min 0 $remote_inputs
-set_output_delay {*}$at_clk -max 700 $remote_outputs
+set_output_delay {*}$at_clk -max $remote_budget $remote_outputs
 set_output_delay {*}$at_clk -min 0 $remote_outputs
 
 # Scan interface

@@ -11,8 +11,10 @@ if {$mode ni {func bist shift}} {
     error "SIGNOFF_MODE is $mode, expected func, bist or shift"
 }
 
-# Core clock
-set core_period [expr {$mode eq "shift" ? 10000.0 : 1000.0}]
+# Core clock: 1000 ps, or the speed grade's period where the grade's constraints set ::csc_core_period before
+# reading this file
+set func_period [expr {[info exists ::csc_core_period] ? $::csc_core_period : 1000.0}]
+set core_period [expr {$mode eq "shift" ? 10000.0 : $func_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 
 # Fabric clock
@@ -71,9 +73,9 @@ if {$mode eq "shift"} {
     set fec_out 4000
     set ahb_io 4000
 } else {
-    set cpr_in 650
-    set cpr_out 650
-    set fec_out 450
+    set cpr_in [expr {round(0.65 * $func_period)}]
+    set cpr_out $cpr_in
+    set fec_out [expr {round(0.45 * $func_period)}]
     set ahb_io 1100
 }
 
