@@ -79,7 +79,8 @@ scan-ci: slice-place
 	$(MAKE) scan-slice GATESIM_TOP=$(SLICE)/5_dpl.v GATESIM_NAME=ci_slice
 
 # the test command of the README
-test: model-test bench eco-bench mutants synth slice-place layout-check floorplan-check equiv-ci early xcheck-ci scan-ci
+test: model-test bench eco-bench mutants synth slice-place layout-check floorplan-check equiv-ci early xcheck-ci scan-ci \
+	bench-1100mhz early-1100mhz
 	@echo "CI PASS"
 
 ci: test
@@ -152,5 +153,87 @@ ECO_CHANGES := eco/csc_top.changes
 eco-final: top-final $(ECO_DIR)/design.json $(ECO_DIR)/synth/synth.v
 	$(LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(BUILD)/csc_top/synth.v ECO_CHANGES=$(abspath $(ECO_CHANGES)) eco-final
 
+# Speed grade 1.1 GHz (release 1.2): release 1.1's patched copy laid out anew at a core clock of 909 ps, in
+# build/1100mhz. The patch leaves the slice's RTL as it is, so the slice starts from the base's synthesis and the
+# top from the patched copy's.
+GRADE := 1100mhz
+GRADE_DIR := build/$(GRADE)
+GRADE_LAYOUT = $(MAKE) -f flow/Makefile WORK_DIR=$(abspath $(GRADE_DIR)) GRADE=$(GRADE)
+GRADE_SLICE_SYNTH := $(SLICE)/synth.v
+GRADE_TOP_SYNTH := $(ECO_DIR)/synth/synth.v
+GRADE_SLICE = $(GRADE_LAYOUT) LEVEL=csc_slice SYNTH_NETLIST_FILES=$(abspath $(GRADE_SLICE_SYNTH))
+GRADE_TOP = $(GRADE_LAYOUT) LEVEL=csc_top SYNTH_NETLIST_FILES=$(abspath $(GRADE_TOP_SYNTH))
+
+.PHONY: grade-tree bench-1100mhz early-1100mhz slice-place-1100mhz slice-final-1100mhz top-place-1100mhz \
+	top-final-1100mhz
+
+# design descriptions of both grade levels, from the patched copy
+grade-tree: $(GRADE_DIR)/design.json $(GRADE_DIR)/csc_slice.json
+$(GRADE_DIR)/design.json: $(ECO_DIR)/design.json flow/grade_tree.py
+	mkdir -p $(@D)
+	python3 flow/grade_tree.py $< --copy $(ECO_SRC) --period 0.909 --sdc constraints/csc_top_$(GRADE).sdc > $@
+$(GRADE_DIR)/csc_slice.json: designs/csc_slice.json $(ECO_DIR)/design.json flow/grade_tree.py
+	mkdir -p $(@D)
+	python3 flow/grade_tree.py $< --copy $(ECO_SRC) --period 0.909 --sdc constraints/csc_slice_$(GRADE).sdc \
+		--runs $(ECO_DIR)/design.json > $@
+
+bench-1100mhz: grade-tree
+	signoff run signoff/csc_top_$(GRADE).toml --only lock,design,bench --out build/signoff/ci_top_$(GRADE)_bench \
+		-j $(SIGNOFF_JOBS)
+	signoff run signoff/csc_slice_$(GRADE).toml --only lock,design,bench --out build/signoff/ci_slice_$(GRADE)_bench \
+		-j $(SIGNOFF_JOBS)
+
+early-1100mhz: grade-tree slice-place-1100mhz $(GRADE_TOP_SYNTH)
+	signoff run signoff/csc_slice_$(GRADE).toml --early $(GRADE_DIR)/csc_slice/5_dpl.def \
+		--out build/signoff/ci_slice_$(GRADE)_early -j $(SIGNOFF_JOBS)
+	signoff run signoff/csc_top_$(GRADE).toml --early $(GRADE_TOP_SYNTH) --out build/signoff/ci_top_$(GRADE)_early \
+		-j $(SIGNOFF_JOBS)
+
+slice-place-1100mhz: $(GRADE_SLICE_SYNTH)
+	$(GRADE_SLICE) place
+
+slice-final-1100mhz: $(GRADE_SLICE_SYNTH)
+	$(GRADE_SLICE) place cts grt route final
+	$(GRADE_SLICE) VIEW_SOURCE=final abstract views
+
+top-place-1100mhz: $(GRADE_TOP_SYNTH) slice-final-1100mhz
+	$(GRADE_TOP) place
+
+top-final-1100mhz: $(GRADE_TOP_SYNTH) slice-final-1100mhz
+	$(GRADE_TOP) place cts grt route final
+
+# The grade's sign-off: both levels to GDS, the sign-off command on both grade configurations, and our own checks
+# at the grade's period. Every step runs even where an earlier one fails, and any failure fails the target.
+GRADE_SIGNOFF := build/signoff
+GRADE_GATESIM = GATESIM_SLICE=$(GRADE_DIR)/csc_slice/final.v GATESIM_TOP=$(GRADE_DIR)/csc_top/final.v \
+	GATESIM_SLICE_CHAINS=$(GRADE_DIR)/csc_slice/scan_chains.txt GATESIM_TOP_CHAINS=$(GRADE_DIR)/csc_top/scan_chains.txt
+.PHONY: signoff-1100mhz handoff-1100mhz
+signoff-1100mhz: slice-final-1100mhz top-final-1100mhz grade-tree
+	status=0; \
+	signoff run signoff/csc_slice_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/csc_top_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(GRADE_SLICE) SRAM_SLACK_RUN=$(BUILD)/signoff/csc_slice_$(GRADE) sram-slack || status=1; \
+	$(GRADE_TOP) PORT_SLACK_RUN=$(BUILD)/signoff/csc_top_$(GRADE) port-slack || status=1; \
+	$(GRADE_SLICE) check || status=1; \
+	$(GRADE_TOP) check || status=1; \
+	$(GRADE_SLICE) vt-share || status=1; \
+	$(GRADE_TOP) vt-share || status=1; \
+	$(MAKE) flat-timing FLAT_SDC=constraints/csc_top_$(GRADE).sdc FLAT_TOP_OUT=$(GRADE_SIGNOFF)/csc_top_$(GRADE) \
+		FLAT_SLICE_OUT=$(GRADE_SIGNOFF)/csc_slice_$(GRADE) FLAT_NAME=$(GRADE) || status=1; \
+	$(MAKE) gatesim-eco $(GRADE_GATESIM) GATESIM_BIST_TB=$(ECO_SRC)/tests/bist_tb.sv GATESIM_NAME=$(GRADE) || status=1; \
+	$(MAKE) xcheck XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_TB=$(ECO_SRC)/tests/reset_x_tb.sv \
+		XCHECK_NETLIST=$(GRADE_DIR)/csc_slice/final.v XCHECK_NAME=$(GRADE) || status=1; \
+	$(MAKE) xcheck-gates XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_TB=$(ECO_SRC)/tests/reset_x_tb.sv \
+		XCHECK_NETLIST="$(GRADE_DIR)/csc_top/final.v $(GRADE_DIR)/csc_slice/final.v" XCHECK_NAME=$(GRADE)_assembled \
+		|| status=1; \
+	$(GRADE_SLICE) SPARE_CHECK=1 SPARE_TABLE=$(CURDIR)/doc/spares_csc_slice_$(GRADE).csv spare-table || status=1; \
+	$(GRADE_TOP) SPARE_CHECK=1 SPARE_TABLE=$(CURDIR)/doc/spares_csc_top_$(GRADE).csv spare-table || status=1; \
+	exit $$status
+
+# views of both grade levels for integration, in build/1100mhz/handoff, each read back before it is listed
+handoff-1100mhz: slice-final-1100mhz top-final-1100mhz
+	$(GRADE_SLICE) VIEW_SOURCE=final HANDOFF_DIR=$(abspath $(GRADE_DIR))/handoff handoff
+	$(GRADE_TOP) VIEW_SOURCE=final HANDOFF_DIR=$(abspath $(GRADE_DIR))/handoff handoff
+
 clean:
-	rm -rf build/csc_slice build/csc_top build/signoff build/eco build/csc_top_eco
+	rm -rf build/csc_slice build/csc_top build/signoff build/eco build/csc_top_eco build/1100mhz

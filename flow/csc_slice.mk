@@ -2,7 +2,8 @@
 
 export DESIGN_NAME = csc_slice
 export SYNTH_NETLIST_FILES ?= $(WORK_DIR)/csc_slice/synth.v
-export SDC_FILE ?= $(ROOT_DIR)/constraints/csc_slice.sdc
+# A speed grade (GRADE=1100mhz) reads its own constraints and settings.
+export SDC_FILE ?= $(ROOT_DIR)/constraints/csc_slice$(if $(GRADE),_$(GRADE)).sdc
 export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
@@ -70,3 +71,10 @@ export PICTURE_RESOLUTION = 0.15
 export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_L)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+
+# 1.1 GHz speed grade
+# The tree's buffers are SLVT at both levels, which shortens the insertion that the derates take their share of.
+ifeq ($(GRADE),1100mhz)
+GRADE_TREE_VT ?= SL
+export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_$(GRADE_TREE_VT))
+endif

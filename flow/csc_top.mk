@@ -2,7 +2,8 @@
 
 export DESIGN_NAME = csc_top
 export SYNTH_NETLIST_FILES ?= $(WORK_DIR)/csc_top/synth.v
-export SDC_FILE ?= $(ROOT_DIR)/constraints/csc_top.sdc
+# A speed grade (GRADE=1100mhz) reads its own constraints and settings.
+export SDC_FILE ?= $(ROOT_DIR)/constraints/csc_top$(if $(GRADE),_$(GRADE)).sdc
 
 # The slices enter as hardened blocks. Until the routed slice gives its own view,
 # the abstract of its placed database stands in.
@@ -124,3 +125,15 @@ export ECO_INNER_HOLD = 10
 
 # GDS: each slice's own layout
 export BLOCK_GDS_FILES = $(WORK_DIR)/csc_slice/final.gds
+
+# 1.1 GHz speed grade
+# The CPR ports lose a tenth of the insertion to the derates, at SS for setup and at FF for hold. From the south
+# edge the tree climbed the whole spine; from the mouth of the channel between rows 1 and 2 on the east edge it
+# reaches both strips alike, and the top's registers were clocked about 80 ps sooner at SS.
+ifeq ($(GRADE),1100mhz)
+export SOUTH_PORT_PATTERN = (rst_n|cpr_.*)
+export EAST_CLOCK_PORT_PATTERN = clk
+export CLOCK_PIN_CHANNEL = 1
+GRADE_TREE_VT ?= SL
+export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_$(GRADE_TREE_VT))
+endif

@@ -308,8 +308,10 @@ def top_plan(inventory, plan):
 
     # ports
     groups = defaultdict(list)
-    patterns = {group: re.compile(os.environ[f"{group.upper()}_PORT_PATTERN"])
-                for group in ("south", "north", "east_bus", "scan")}
+    pin_groups = ["south", "north", "east_bus", "scan"]
+    if os.environ.get("EAST_CLOCK_PORT_PATTERN"):
+        pin_groups.insert(0, "east_clock")
+    patterns = {group: re.compile(os.environ[f"{group.upper()}_PORT_PATTERN"]) for group in pin_groups}
     for name, _, sig_type in inventory["ports"]:
         if sig_type in ("POWER", "GROUND"):
             continue
@@ -355,6 +357,17 @@ def top_plan(inventory, plan):
     east_bus = sorted(groups["east_bus"], key=bus_index)
     for name, (y, layer) in zip(east_bus, take_nearest(free, 1.0, len(east_bus), high=strip)):
         plan.pin(name, layer, width, y)
+    # A clock pin on the east edge stands at the mouth of a channel between two slice rows, on the upper layer,
+    # so that its tree reaches the south and north strips alike.
+    if groups["east_clock"]:
+        channel_row = setting("CLOCK_PIN_CHANNEL", int)
+        low = row_base[channel_row] + slice_height
+        high = row_base[channel_row + 1]
+        upper = [slot for slot in free if slot[1] == horizontal[-1]]
+        for name, (y, layer) in zip(groups["east_clock"],
+                                    take_nearest(upper, (low + high) / 2, len(groups["east_clock"]), low, high)):
+            free.remove((y, layer))
+            plan.pin(name, layer, width, y)
     chains_per_slice = setting("SLICE_SCAN_CHAINS", int)
     by_row = defaultdict(list)
     for name in groups["scan"]:
