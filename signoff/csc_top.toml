@@ -5,6 +5,9 @@ design = "design.json"
 [vars]
 # the layout stage judged; a whole run takes the final one
 stage = "final"
+# the base constraints and slice
+grade = ""
+slice_dir = "build/csc_slice"
 
 [files]
 synth = "build/csc_top/synth.v"

@@ -1,16 +1,17 @@
-# csc_top: what the base layout and the metal change (csc_top_eco.toml) judge alike: modes, macros, supply feed
-# points, inserted test logic, allowed structures and crossings
+# csc_top: what the base layout, the metal change (csc_top_eco.toml) and the 1.1 GHz speed grade
+# (csc_top_1100mhz.toml) judge alike: modes, macros, supply feed points, inserted test logic, allowed structures
+# and crossings. Each including configuration names its constraints ($grade) and its slice's layout ($slice_dir).
 [[mode]]
 name = "func"
-sdc = ["constraints/csc_top.sdc"]
+sdc = ["constraints/csc_top$grade.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/csc_top.sdc"]
+sdc = ["constraints/csc_top$grade.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/csc_top.sdc"]
+sdc = ["constraints/csc_top$grade.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -22,9 +23,9 @@ model = ["sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "csc_slice"
-lef = "build/csc_slice/csc_slice.lef"
-gds = "build/csc_slice/final.gds"
-lib = { slow = "build/csc_slice/csc_slice_slow.lib", fast = "build/csc_slice/csc_slice_fast.lib", typical = "build/csc_slice/csc_slice_typical.lib" }
+lef = "$slice_dir/csc_slice.lef"
+gds = "$slice_dir/final.gds"
+lib = { slow = "$slice_dir/csc_slice_slow.lib", fast = "$slice_dir/csc_slice_fast.lib", typical = "$slice_dir/csc_slice_typical.lib" }
 
 # The block is fed from bumps on M9: every strap crossing under a pad of its net is a feed point.
 [power]

@@ -9,6 +9,9 @@ design = "build/eco/design.json"
 [vars]
 # the layout stage judged; a whole run takes the final one
 stage = "final"
+# the base constraints and slice
+grade = ""
+slice_dir = "build/csc_slice"
 
 [files]
 synth = "build/eco/synth/synth.v"
