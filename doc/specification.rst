@@ -789,3 +789,108 @@ row, and ``rst_n`` by the last of its four reset stages, also in the row.
      - top scan routing
      - 4,200 ps of 10,000
      - 5,770 ps
+
+
+Speed grade 1.1 GHz
+===================
+
+Release 1.2 is a faster grade of release 1.1: the same function laid out anew
+for a core clock of 1.1 GHz, to take the same place on the chip beside a CPR
+and an FEC decoder that run on the same faster clock. Its RTL is release 1.1's
+patched copy (``ID`` 0x4353_4302, ``BIST_STATUS[3]``), in base layers, with
+the spare cells and revision ties of the 1.1 base, so the grade can take metal
+changes too. Modules, instances, clocks, modes and port prefixes are those of
+release 1.1. The grade's sign-off configurations are ``csc_slice_1100mhz`` and
+``csc_top_1100mhz``, and release 1.1 keeps building as it does.
+
+Every budget that is a share of the period keeps its share, because the
+parts on the other side of the port run on the same clock. The windows that
+are left for our side shrink with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - figure
+     - release 1.1
+     - 1.1 GHz grade
+     - derivation
+   * - ``clk`` in ``func`` and ``bist``
+     - 1.0 ns
+     - 0.909 ns
+     - 1 / 1.1 GHz; setup at SS, 0.63 V, 100 C with 5% OCV, hold at FF
+   * - uncertainty
+     - 30 / 8 ps
+     - 30 / 8 ps
+     - setup / hold, every mode
+   * - ``hclk``, scan shift
+     - 2.5 ns, 10 ns
+     - 2.5 ns, 10 ns
+     - ``hclk`` asynchronous to ``clk``
+   * - CPR input, slip feedback output
+     - 650 ps
+     - 591 ps
+     - 65% of the period, the CPR's share
+   * - CPR window on our side
+     - 320 ps
+     - 288 ps
+     - 909 − 591 − 30
+   * - FEC output
+     - 450 ps
+     - 409 ps
+     - 45% of the period
+   * - FEC window on our side
+     - 520 ps
+     - 470 ps
+     - 909 − 409 − 30
+   * - AHB-Lite, scan ports
+     - 1.1 ns, 4 ns
+     - 1.1 ns, 4 ns
+     - on ``hclk`` and the tester's clock, so unchanged
+   * - slice spine ports (``in_*``, ``out_*``, ``fb_*``)
+     - 400 ps
+     - 364 ps
+     - 40% of the period for the spine; the slice keeps 909 − 30 − 364 = 515 ps
+   * - slice remote ports (``cfg_*``, ``rst_n``, ``bist_*``)
+     - 700 ps
+     - 636 ps
+     - 70% of the period for the top; the slice keeps 243 ps
+   * - latency
+     - at most 272 cycles
+     - at most 272 cycles
+     - 263 cycles in the pipeline, the same count of cycles
+   * - throughput
+     - 64 symbols a cycle, 64 GBd
+     - 64 symbols a cycle, 70.4 GBd
+     - 8 slices of 8 symbols at the core clock
+   * - BIST length
+     - 6,000 core cycles
+     - 6,000 core cycles
+     - 5,120 operations and the report pipeline
+   * - outline
+     - slice 12,150 to 12,400 um², top at most 172,500 um²
+     - the same
+     - the grade takes release 1.1's place
+   * - layers, SLVT, static IR
+     - M6 and M7, 25% a level, 1% and 2%
+     - the same
+     - slice and top
+   * - assumed macro power
+     - 3.0 mW a 128x64, 2.0 mW a 256x32
+     - 3.3 mW, 2.2 mW
+     - dynamic power follows the clock, so ×1.1
+   * - own margins
+     - 50 ps SRAM setup reserve; 25 ps setup and 10 ps hold on every ``cpr_`` and ``fec_`` port path
+     - the same
+     - in sign-off and in flat timing, which is met in every mode
+
+The CPR window is the tightest figure. A CPR input is timed from the mean
+clock arrival at our registers, with the 5% derates on both sides of the path
+and no pessimism removed, so about a tenth of the clock insertion is lost to
+it at SS for setup and at FF for hold. At 1.0 GHz the worst CPR port path had
+33 ps of setup slack, so 32 ps less window would have left about 1 ps against
+the 25 ps margin. The grade shortens the tree instead of the logic. Its clock
+buffers are SLVT at both levels, and ``clk`` enters on the east edge at the
+mouth of the channel between slice rows 1 and 2 (y = 401.4 um, M6), about
+mid-height, rather than on the south edge, where the tree had to climb the
+whole 800 um spine before it reached the north strip.
