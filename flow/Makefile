@@ -216,7 +216,7 @@ PIN_TABLE_DEF ?= $(OUT)/final.def
 PIN_TABLE ?= $(ROOT_DIR)/doc/pins_$(LEVEL).rst
 pin-table:
 	$(PYTHON) $(FLOW_DIR)/pin_table.py $(PIN_TABLE_DEF) --output $(PIN_TABLE) \
-		--command "make -f flow/Makefile LEVEL=$(LEVEL) pin-table"
+		--command "make -f flow/Makefile LEVEL=$(LEVEL)$(if $(GRADE), GRADE=$(GRADE) WORK_DIR=build/$(GRADE) PIN_TABLE=$(PIN_TABLE:$(ROOT_DIR)/%=%)) pin-table"
 
 # Metal-only ECO on the routed level: the edits in ECO_CHANGES reconnect pins of cells already placed (spares),
 # and only the nets they touch are routed again. The base layout (ECO_BASE) is read and never remade here, so

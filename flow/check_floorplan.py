@@ -275,7 +275,9 @@ def main():
     else:
         sides = {"south": re.compile(os.environ["SOUTH_PORT_PATTERN"]),
                  "north": re.compile(os.environ["NORTH_PORT_PATTERN"]),
-                 "east": re.compile(f"{os.environ['EAST_BUS_PORT_PATTERN']}|{os.environ['SCAN_PORT_PATTERN']}")}
+                 "east": re.compile("|".join(os.environ[name] for name in
+                                             ("EAST_BUS_PORT_PATTERN", "SCAN_PORT_PATTERN", "EAST_CLOCK_PORT_PATTERN")
+                                             if os.environ.get(name)))}
         layers = {"south": os.environ["IO_PLACER_V"].split(), "north": os.environ["IO_PLACER_V"].split(),
                   "east": os.environ["IO_PLACER_H"].split()}
     for side, pattern in sides.items():
