@@ -30,7 +30,7 @@ Release 1.1 is the 1.1 base with a metal change on its top. The base is both lev
 cells and with the revision field of ``ID`` in tie cells of its own (the slice of base-route-2 and the top of
 base-route-5). The change steps the revision to 0x02 and adds ``BIST_STATUS[3]``,
 ``log_overflow`` (*Cycle-slip corrector: interface*, section *Register map*). The release is the base's slice
-with the ECO'd top (eco-route-3), release candidate commit 0289e40. Its release run (release-1.1b) rebuilt
+with the ECO'd top (eco-route-3), commit 0289e40. Its release run (release-1.1b) rebuilt
 every file from a clean clone, byte for byte, and gave every figure in this section; the first release run
 (release-1.1, of commit c4b97af) built the same files and gave the same figures. The sign-off command
 passed the slice and the base top in its release form; on the ECO'd top it failed one goal, ``cells_added``,
@@ -98,6 +98,9 @@ Static IR drop at the top (release-1.1, the base and the release alike): 1.39% o
 VSS (11.2 mV), against 2%. Power on the workload at TT: 379.96 mW with the eight slices at 39.31 mW each (the
 sign-off command's figure, base and release). The top's 13,619 ``clk`` registers are clocked from 506.4 to
 545.2 ps at SS (mean 521.1 ps), and its port registers lie within 14.7 ps of that mean.
+
+.. include:: eco_spacing.rst
+
 
 Hand-off
 ========
@@ -890,11 +893,11 @@ The open items of the design are these (*Skalica-CSC*, section *What is open*):
   1.0 read 6.9 ps.
 - One mutant survives that no test can see at the specified clocks (runs record *Mutants*), mutant 18 on
   the armed synchronizer's first stage, in the base's draw and the ECO's.
-- A ``log_overflow`` that set one cycle late would pass the bench, whose status reads are about 22 core
-  cycles apart.
 - The slice's own hold margin is +6.5 ps (release 1.0: +9.8 ps), on a slice input against the slice's mean
   arrival reference; flat timing reads every hold path at +10.0 ps or more.
 - The ECO's route leaves 8 places where a new wire stands inside a clock net's doubled spacing (DRT-9801).
+  Each is tabled in section *Release 1.1: new wires inside a clock net's spacing*. None couples
+  functional-mode switching into ``clk``; no crosstalk analysis was run.
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
   corner. The collar paths inside the slices are timed in bist mode by the slice's own sign-off and by
   flat timing, which met every mode (release-1.1b).
