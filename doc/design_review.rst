@@ -225,7 +225,8 @@ The runs named are in ``runs/index.rst``.
      - bench runs ``bist_pair_overflow`` (15+2, set), ``bist_coupling`` (14+2, clear), ``bist_full``
        (exactly 16, clear), ``bist_decoder`` (17, set) and ``bist_clear`` at RTL, in the ECO's sign-off
        configuration; the gate-level runs of the same cases on the ECO'd routed top (gatesim-eco-1, and
-       ``gatesim-eco`` in release-1.1)
+       ``gatesim-eco`` in release-1.1); the unit bench of the patched controller, which checks the bit on
+       every edge and fails a copy whose bit sets one cycle late (eco-unit-1, ``make eco-bench``)
    * - E3
      - The ECO's route moves neighbouring wires and the ``clk`` trunk up the spine, and so the CPR window,
        with no cell left to win it back.

@@ -14,22 +14,18 @@ the spine-facing east edge) and the routed top (eight slices around the spine, t
 edge and the FEC strip at the north edge), both of the 1.1 base. The placed levels are in `doc/img/*_placed.png`
 (release 1.0).
 
-**Status.** Release 1.0 is commit 91f0607. Release 1.1 is the 1.1 base, both levels laid out anew with spare
-cells and the revision of `ID` in tie cells, with a metal change on its top that steps the revision to 0x02
-and adds `BIST_STATUS[3]` (`log_overflow`). Its latest release run (release-1.1b, runs record *Release 1.1*) rebuilt
-every level from a clean clone of commit 0289e40, byte for byte as in the working tree and as the first
-release run (release-1.1, of commit c4b97af), and gave the same figures but one: the ECO's mutants,
-29 of 30 against 28, after a better bench test. The sign-off command in
-its release form gave SIGNOFF PASS on the slice and on the base top. On the release's top
-(`signoff/csc_top_eco.toml`) it passed 30 checks, `frozen` among them, and failed one: its goal
-`cells_added` read 1 where no cell was added. The one cell is a spare tie-high that the base holds with its
-output open, which the command counts as new once the change connects it. That row is open in
-`signoff/pending` as a fault of the command (`csc_top_eco:goals:cells_added`, tried again in this release
-run and in eco-retry-1 with the same result); our own cell comparison (`eco-cells`) stands in for it and finds
-the same 356,664 cells, masters and places. Flat timing now passes every margin on the base and on the
-release. Every one of our own scripts passed. `make signoff` failed (exit 2) on the ECO's configuration alone. By the
-requirements' definition the design is signed off when one `make signoff` run gives SIGNOFF PASS at every
-level and our own scripts pass. So release 1.1 is not signed off yet (see *What is open*).
+**Status.** Release 1.0 is commit 91f0607. Release 1.1 is commit 0289e40, with one open item: the 1.1 base
+(both levels laid out anew with spare cells and the revision of `ID` in tie cells) with a metal change on its top
+that steps the revision to 0x02 and adds `BIST_STATUS[3]` (`log_overflow`). Its release run (release-1.1b, runs
+record *Release 1.1*) rebuilt every level from a clean clone, byte for byte as the first release run and the
+working tree. In that one `make signoff` run the sign-off command in its release form gave SIGNOFF PASS on the
+slice and on the base top, and every one of our own scripts passed, so the 1.1 base meets the requirements'
+definition of signed off. The release's own top (`signoff/csc_top_eco.toml`) passed 30 checks, `frozen` among
+them, and failed one goal: `cells_added` read 1 where no cell was added. The one cell is a spare tie-high that
+the base holds with its output open, which the command counts as new once the change connects it. That row is
+open in `signoff/pending` as a fault of the command (`csc_top_eco:goals:cells_added`), and our own cell
+comparison (`eco-cells`) stands in for it and finds the same 356,664 cells, masters and places. So `make
+signoff` exited 2, and release 1.1 is not signed off (see *What is open*).
 
 ## Targets and results
 
@@ -41,6 +37,7 @@ level and our own scripts pass. So release 1.1 is not signed off yet (see *What 
 | BIST of all 80 macros | at most 6,000 core cycles | 5,153 | bench `test=bist` |
 | BIST fault cases | pass/fail and the fail log over AHB-Lite | stuck, decoder, transition and coupling faults each logged as March C- predicts, at RTL and on the assembled routed top | bench `test=bist_*`, release-1.1b |
 | `log_overflow` (release 1.1) | set when a failing report finds the log full | 15+2 set, exactly 16 clear, 14+2 clear, 17 set, cleared by a start and a core reset, at RTL; the first four on the ECO'd routed top | release-1.1b (the ECO's bench check and `gatesim-eco`) |
+| `log_overflow` on its edge | set on the edge after the report that the log drops, with the count | every edge checked in the 15+2, 16, 14+2, 12+8 and 17 cases by the unit bench of the patched controller; a copy whose bit sets one cycle late fails it (3 misses) | eco-unit-1 (`make eco-overflow-unit eco-overflow-late`, in `make eco-bench` and CI) |
 | revision | 0x01 on the base, each metal change steps it | 0x4353_4301 / 0x4353_4302 | bench, release-1.1b (`gatesim-eco`) |
 | sign-off, csc_slice | SIGNOFF PASS | SIGNOFF PASS in the release form, 29 checks | release-1.1b (recorded by slice-signoff-9) |
 | sign-off, csc_top (base) | SIGNOFF PASS | SIGNOFF PASS in the release form, 30 checks | release-1.1b (recorded by top-record-1) |
@@ -112,10 +109,13 @@ from here on. Changes since the freeze:
   the base and again on the release; release 1.0's three draws covered 654.
 - The SRAM figures rest on the kit's typical-only fakeram abstracts, and the fakeram cells are empty in the GDS.
 - The ECO's route leaves 8 places where a new wire stands inside the doubled spacing of a clock net's
-  non-default rule (the router's DRT-9801 warning); no DRC rule counts it, and its effect on crosstalk is not
-  analysed.
-- A `log_overflow` that set one cycle late would pass the bench, whose status reads are about 22 cycles apart;
-  the same-edge rule is checked only where a read lands (the patched bench's author found this by a probe).
+  non-default rule (the router's DRT-9801 warning); no DRC rule counts it. eco-spacing-1 gives each place's
+  net, driver, coupling and clock arrival (`doc/eco_spacing.rst`, generated by `flow/eco_spacing.py`, in the
+  integration notes): every new wire there is static in functional operation, the largest share of a clock
+  net's load is 4.5% (`eco_count_over` beside `clknet_11_12__f_clk`, which switches only in a BIST run that
+  fills the log), and the nearest sinks move by at most 0.72 ps at SS. No crosstalk analysis was run, and the
+  figures come from the sign-off extraction of eco-route-2 and base-route-4, whose wires are those of the
+  release (the release run's own sign-off folders were not kept).
 - The slice's own hold margin is +6.5 ps, where release 1.0 had +9.8 ps: the worst path is a slice input
   (`in_sym[237]` to `r0_sym[237]`), timed against the register nearest the slice's mean arrival, and on the
   LVT tree its capture register clocks 17 ps after that reference. Inside the top the same paths start at the
@@ -140,8 +140,8 @@ SIGNOFF PASS at both levels in the release form; our flat timing failed its 10 p
 the router's timer; the sign-off command read 23.9 / 13.9 ps, under the 25 ps setup margin (runs record
 *Release 1.1*, section *The 1.2 ps of release 1.0*). It rebuilds from commit 91f0607 with `make signoff`.
 
-Release 1.1's candidate is commit 0289e40, whose release run is release-1.1b (runs record *Release 1.1*,
-section *The second release run*). The first candidate, c4b97af (release-1.1), built the same files; 0289e40
+Release 1.1 is commit 0289e40, whose release run is release-1.1b (runs record *Release 1.1*, section *The
+second release run*). An earlier commit, c4b97af (release-1.1), built the same files; 0289e40
 adds the `eco-cells` check, the better bench test in the patch, the `signoff/pending` row and the ECO's bench
 check in CI. Later commits change documents only. Release 1.1 is built from this repository: `make slice-final top-final` builds the 1.1 base from the frozen
 sources, and `make eco-final` the release's top from it. The change is `eco/release-1.1.patch` (RTL, reference
