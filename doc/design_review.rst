@@ -251,3 +251,50 @@ The runs named are in ``runs/index.rst``.
      - none
      - None: the configuration includes the top's locked limits.
      - the ``lock`` item of the ECO's sign-off run (eco-signoff-1)
+
+
+Release 1.2: the 1.1 GHz speed grade
+====================================
+
+The plan for the grade (release 1.1's function laid out anew at 909 ps) was reviewed once, by reading and
+arithmetic. The runs named are in ``runs/index.rst``, and the runs record *Release 1.2* gives their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A slice resynthesized and repaired at 909 ps grows past the 1.0 GHz grade's outline. It has about
+       40 um² of placed cells to grow by (53.3% placed against 54 ± 2%), and the top lets a slice widen by
+       about 0.3 um.
+     - medium
+     - Threshold swaps first, since they cost no area; synthesis aimed at the new period only where a report
+       names the logic. No report named any: the slice closed at 909 ps on release 1.1's synthesis, its
+       repair taking more LVT and SLVT cells (SLVT 6.1%), and its placed cells grew by 4 um².
+     - the floorplan check on the grade's placed slice (53.3% placed, 55.7% with growth, target 54 ± 2%);
+       the outline goals of both grade configurations (12,272.8 um² and 171,998 um², the base's) in
+       grade-slice-signoff-2 and release-1.2
+   * - G2
+     - The CPR window loses 32 ps and the FEC window 50 ps. A mid-height ``clk`` pin gains only about 14 ps of
+       CPR setup, because the farthest slice stays about 420 um away and every register carries the
+       slice's own 180 ps.
+     - high
+     - SLVT clock buffers at both levels, and ``clk`` on the east edge at the channel between rows 1 and 2.
+       The mean arrival of every ``clk`` register fell from 520.2 to 340.1 ps at SS and from 329.6 to
+       226.1 ps at FF, more than the plan's estimate, because the slice's own tree is shorter too (137 to 167 ps at SS in
+       the layout's own report, against 161 to 196 ps). The threshold, hold and threshold-swap stages ran again after each tree change, since
+       every layout builds from the floorplan.
+     - port paths at SS and FF in sign-off (``port-slack``) and in flat timing on each grade layout
+       (grade-probe-2, grade-probe-3, release-1.2); the clock arrivals in the integration notes
+   * - G3
+     - A spine stage in RTL fits the latency budget but adds about 2,240 flops at the top, where the chains
+       have room for about 1,380 and there is no spare scan port.
+     - medium
+     - No RTL change was needed: both levels closed by layout levers alone, and the grade's chains are
+       release 1.1's (top 15 of 907 to 909 flops on ``clk``, slice 6 of 706 to 711).
+     - chain lengths in the floorplan check of the grade (``make signoff-1100mhz``)

@@ -87,6 +87,10 @@ $(OUT)/8_drt.odb: $(OUT)/7_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/scen
 $(OUT)/9_eco.odb: $(OUT)/8_drt.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 
+# Hold buffers on the routed database, for a level that sets FINAL_SOURCE = 9_hold
+$(OUT)/9_hold.odb: $(OUT)/9_eco.odb $(FLOW_DIR)/hold_eco.tcl $(FLOW_DIR)/spare_hold.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
+	$(RUN) $(FLOW_DIR)/hold_eco.tcl 2>&1 | tee $(LOGS)/9_hold.log
+
 export FINAL_SOURCE ?= 8_drt
 $(OUT)/final.odb: $(OUT)/$(FINAL_SOURCE).odb $(FLOW_DIR)/spare_hold.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS)
 	$(RUN) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/final.log

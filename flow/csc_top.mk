@@ -134,6 +134,12 @@ ifeq ($(GRADE),1100mhz)
 export SOUTH_PORT_PATTERN = (rst_n|cpr_.*)
 export EAST_CLOCK_PORT_PATTERN = clk
 export CLOCK_PIN_CHANNEL = 1
+# With the new pin the stitching ended chain 58 on a BIST log entry, which no reset clears, so scan_out[58] was
+# unknown after reset in the four-state check. The clk chains end on port and spine registers, as release 1.1's did.
+export SCAN_CHAIN_ENDS = hclk {^u_ahb\.state} clk {^(u_south\.capture|g_row.*\.(cpr_stage|result_stage)|u_north\.fec_sym)\M}
+# The routed top's last hold misses are mended by buffers on the routed database (flow/hold_eco.tcl).
+export FINAL_SOURCE = 9_hold
+export HOLD_ECO_MARGIN = 10
 GRADE_TREE_VT ?= SL
 export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_$(GRADE_TREE_VT))
 endif

@@ -73,12 +73,12 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
-# SRAM power as the specification assumes it for the grade, 3.3 mW a 128x64 and 2.2 mW a 256x32: the Liberty view
-# gives each 128x64 about 2.84 mW on the workload at 1.0 GHz, and power follows the clock, so about 3.12 mW at
-# 1.1 GHz, and 0.18 mW brings it to 3.3 mW. A 256x32 keeps its Liberty figure (about 3.11 mW at 1.1 GHz), which
-# is above the assumed 2.2 mW and so the safer bound.
+# SRAM power as the specification assumes it for the grade, 3.3 mW a 128x64 and 2.2 mW a 256x32: on the workload
+# at 909 ps the Liberty view gives each 128x64 3.107 mW (2.840 mW at 1.0 GHz; the leakage, 0.129 mW, does not
+# scale), so 0.20 mW brings it to 3.3 mW. A 256x32 keeps its Liberty figure (3.099 mW), which is above the
+# assumed 2.2 mW and so the safer bound.
 [power]
-macro_mw.fakeram7_128x64 = 0.18
+macro_mw.fakeram7_128x64 = 0.20
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
