@@ -921,3 +921,63 @@ csc_top
 -------
 
 .. include:: pins_csc_top.rst
+
+
+Speed grade 1.1 GHz (release 1.2)
+=================================
+
+The 1.1 GHz grade takes release 1.1's place on the chip: the same outline (slice 68.148 x 180.090 um, top
+214.272 x 802.710 um), layers, supply grid, bumps and pins, with one pin moved. Its function is release 1.1's
+(``ID`` 0x4353_4302), in base layers with spare cells (``doc/spares_csc_slice_1100mhz.csv`` and
+``doc/spares_csc_top_1100mhz.csv``). ``make handoff-1100mhz`` writes its views into
+``build/1100mhz/handoff``, in the same form as release 1.1's. The figures in this section are from the release
+run release-1.2 unless a row names another run.
+
+Pins. ``clk`` enters on the east edge at y = 401.424 um on M6, at the mouth of the channel between slice rows 1
+and 2, instead of the south edge. From there the tree reaches the south and north strips alike, where from
+the south edge it had to climb the whole spine. Every other pin is where release 1.1 has it.
+``doc/pins_csc_top_1100mhz.rst`` is the grade's pin table.
+
+Budgets. The CPR input and slip feedback output budget is 591 ps and the FEC output budget 409 ps, each
+counted, as in release 1.1, from the mean clock arrival at our registers. The slice's spine budgets are
+364 ps and its remote budgets 636 ps (*Cycle-slip corrector: specification*, section *Speed grade 1.1 GHz*).
+AHB-Lite and scan keep release 1.1's.
+
+.. list-table:: Clock arrival at the registers in func mode, 1.1 GHz grade (ps)
+   :header-rows: 1
+   :widths: 22 10 20 18 30
+
+   * - level and clock
+     - corner
+     - mean insertion delay
+     - skew (latest − earliest)
+     - port registers off the mean, at most (limit 45 for clk, 5% of the period)
+   * - ``csc_slice``, ``clk``
+     - SS
+     - 154.1
+     - 12.1
+     - 5.2
+   * - ``csc_slice``, ``clk``
+     - FF
+     - 95.5
+     -
+     -
+   * - ``csc_top``, ``clk``
+     - SS
+     - 348.5
+     - 66.6
+     - 24.4
+   * - ``csc_top``, ``clk``
+     - FF
+     - 233.8
+     -
+     -
+
+SRAM power. The grade's sign-off adds 0.20 mW to each 128x64, whose Liberty view gives 3.107 mW on the
+workload at 909 ps, to reach the assumed 3.3 mW; a 256x32 keeps its Liberty figure (3.099 mW), above the
+assumed 2.2 mW. Power on the workload at TT and 909 ps: 420.69 mW for the top with the eight slices at
+43.35 mW each. Static IR drop: 0.39% in the slice and 1.93% at the top.
+
+The grade is not signed off yet (*Skalica-CSC*, section *What is open*): both sign-off configurations pass,
+and flat timing misses our 25 ps margin on ``cpr_fb_quad[15]`` (22.2 ps) and our 20 ps bound on the FEC
+registers' arrival (−22.6 ps) at SS.

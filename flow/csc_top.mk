@@ -140,6 +140,7 @@ export SCAN_CHAIN_ENDS = hclk {^u_ahb\.state} clk {^(u_south\.capture|g_row.*\.(
 # The routed top's last hold misses are mended by buffers on the routed database (flow/hold_eco.tcl).
 export FINAL_SOURCE = 9_hold
 export HOLD_ECO_MARGIN = 10
+HANDOFF_SDC_FILES = $(ROOT_DIR)/constraints/csc_top_1100mhz.sdc $(ROOT_DIR)/constraints/csc_top.sdc
 GRADE_TREE_VT ?= SL
 export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_$(GRADE_TREE_VT))
 endif

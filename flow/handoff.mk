@@ -75,10 +75,13 @@ $(HANDOFF_OUT)/$(LEVEL).lef: $(HANDOFF_FROM)/final.odb $(FLOW_DIR)/handoff_abstr
 	status=0; $(HANDOFF_RUN) $(FLOW_DIR)/handoff_abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 || status=$$?; \
 		$(HANDOFF_CHECK) --status $$status --require "handoff: wrote $@" $(HANDOFF_LOGS)/abstract.log
 
-# The timing views are written without the ports' driving cells, which the parent supplies itself.
-$(HANDOFF_WORK)/$(LEVEL)_view.sdc: $(SDC_FILE)
+# The timing views are written without the ports' driving cells, which the parent supplies itself. A grade's
+# constraints read the base file beside them, so both are copied in turn (HANDOFF_SDC_FILES) and the line that
+# reads the base is left out.
+HANDOFF_SDC_FILES ?= $(SDC_FILE)
+$(HANDOFF_WORK)/$(LEVEL)_view.sdc: $(HANDOFF_SDC_FILES)
 	mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	cat $^ | grep -v -e '^[[:space:]]*set_driving_cell' -e '^source \[file join' > $@
 	! grep -q set_driving_cell $@
 
 $(HANDOFF_OUT)/$(LEVEL)_%.lib: $(HANDOFF_FROM)/final.odb $(HANDOFF_WORK)/$(LEVEL)_view.sdc $(FLOW_DIR)/handoff_view.tcl \

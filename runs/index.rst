@@ -759,3 +759,103 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - stopped at about 56 of 357 windows each, for the session's time; no verdict
      - not counted
      - `Release 1.1 <2026-12-22-release-1.1.rst>`_
+   * - eco-unit-1
+     - csc_top_eco
+     - unit bench of the patched BIST controller and its one-cycle-late copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS on the patched copy (5 cases, 26,119 edges); the late copy fails with 3 misses
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - eco-spacing-1
+     - csc_top_eco
+     - the 8 DRT-9801 places: geometry, toggles, coupling, clock arrivals
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 places found, none couples functional-mode switching into clk; largest share 4.5% of a clock net's load
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - grade-probe-1
+     - both
+     - flat timing of release 1.1's sign-off extraction at 909 ps
+     - −63.3
+     - −27,614.5
+     - +10.0
+     - n/a
+     - n/a
+     - 1,141 setup endpoints failing; CPR port setup 1.6 ps
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - grade-slice-1a, grade-slice-1
+     - csc_slice
+     - routed at 909 ps, tree LVT and SLVT
+     - +26.9, +28.7 (flow)
+     - 0
+     - +8.5, +9.6 (flow)
+     - n/a
+     - clean
+     - SLVT 5.0% and 6.1%; grade-slice-1 is the grade's slice
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - grade-top-1, grade-top-2
+     - csc_top
+     - routed at 909 ps, tree SLVT; clk on the south edge, then on the east edge at mid-height
+     - +32.1, +30.4 (flow)
+     - 0
+     - +13.3, +16.3 (flow)
+     - n/a
+     - clean
+     - flat on the flow's extraction (grade-probe-2, grade-probe-3): port setup 26.4 and 31.8 ps, hold 13.8 and 20.6 ps
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - grade-slice-signoff-1, grade-slice-fn-1, grade-slice-signoff-2, grade-slice-power-1
+     - csc_slice_1100mhz
+     - sign-off with --record; the bench's runs mended; the power addition mended
+     - +34.8
+     - 0
+     - +9.4
+     - n/a
+     - clean
+     - SIGNOFF PASS, 28 checks (grade-slice-signoff-2); 43.35 mW recorded
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - grade-top-signoff-1
+     - csc_top_1100mhz
+     - sign-off of grade-top-2 with --record
+     - +30.5
+     - 0
+     - +16.1
+     - n/a
+     - 357 windows clean
+     - 28 passed, levels failed (the slice's report was stale); port-slack 30.5 / 22.8 ps
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - grade-top-3, grade-top-3b
+     - csc_top
+     - clk chain ends fixed; hold repair on the routed database; an input setup target of 45 ps (taken back)
+     - +26.6 (flow)
+     - 0
+     - +16.9 (flow)
+     - n/a
+     - clean
+     - flat on the flow's extraction (grade-probe-4): cpr_fb_quad[15] setup 21.6 ps, FEC registers −23.8 ps off the mean
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - ci7
+     - both
+     - clean clone of a510727, .ci/run with an empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - CI PASS in 1,939 s (beside release-1.2), the grade's bench and early sign-off included
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - release-1.2
+     - all
+     - clean clone of a510727: make signoff-1100mhz SIGNOFF_JOBS=12, make handoff-1100mhz, make slice-final top-final eco-final
+     - +34.8 / +27.9
+     - 0
+     - +9.4 / +15.9
+     - n/a
+     - 357 windows at the top, clean
+     - grade slice PASS, grade top PASS; flat timing and the top's spare table failed, make signoff-1100mhz exit 2; handoff exit 2; release 1.1 files the same bytes
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_

@@ -27,6 +27,10 @@ open in `signoff/pending` as a fault of the command (`csc_top_eco:goals:cells_ad
 comparison (`eco-cells`) stands in for it and finds the same 356,664 cells, masters and places. So `make
 signoff` exited 2, and release 1.1 is not signed off (see *What is open*).
 
+Release 1.2, a 1.1 GHz speed grade of release 1.1, is in progress: both its sign-off configurations gave
+SIGNOFF PASS in the release form in its release run, and two of our own margins in flat timing are still
+missed, so it is not signed off (section *Speed grade 1.1 GHz (release 1.2)*).
+
 ## Targets and results
 
 | target | specification | measured (1.1 base / release 1.1) | run |
@@ -121,6 +125,19 @@ from here on. Changes since the freeze:
   LVT tree its capture register clocks 17 ps after that reference. Inside the top the same paths start at the
   spine's registers, and flat timing reads every hold path at +10.0 ps or more.
 
+- The 1.1 GHz grade (release 1.2) is not signed off. In release-1.2 flat timing read the slip feedback output
+  `cpr_fb_quad[15]` at 22.2 ps of setup against our 25 ps margin, and the FEC registers up to 22.6 ps before
+  the mean arrival of every `clk` register at SS against 20 ps. The tree of the grade's final layout clocks
+  the strips 8 to 18 ps (mean) before that mean; the layout before the chain-end fix (grade-top-2) had them
+  within 1 to 12 ps in the flow's own extraction and met both there. The threshold stage has no swap left on
+  that output's data path. Not tried yet: moving the strip registers' clock leaves, or balancing the
+  tree's strip branches against the spine's. The sign-off timer (`port-slack`) reads the same output at 27.9 ps.
+- The grade's `make handoff-1100mhz` failed in release-1.2 on its view constraints (mended after the run;
+  handoff-1100mhz-2 in the working tree), and the top's committed spare table was stale there (written again
+  since). Neither has been through a clean-clone run since.
+- The grade's hold repair on the routed top (`flow/hold_eco.tcl`) added 207 buffers for 12 scan-shift
+  endpoints: laypnr's repair mends every endpoint under its 10 ps margin, not only those that miss.
+
 ## Hand-off
 
 `make handoff` builds both levels and the ECO, and writes the slice's views and the ECO'd top's into
@@ -170,6 +187,57 @@ slice's views and the ECO'd top's.
 Release 1.0's figures are from its release run (release-1.0), the 1.1 base's and release 1.1's from release-1.1b
 (release-1.1 gave the same figures, but for the ECO's mutants, 28 of 30).
 The runs record *Release 1.1* gives the runs behind each figure.
+
+## Speed grade 1.1 GHz (release 1.2)
+
+Release 1.2 is a faster grade of release 1.1: its function (`ID` 0x4353_4302, `BIST_STATUS[3]`) laid out
+anew for a 909 ps core clock, in release 1.1's outline, with spare cells and revision ties as in the 1.1 base
+(specification, section *Speed grade 1.1 GHz*). The design is release 1.1's patched copy; the slice starts
+from the base's synthesis (the patch leaves its RTL alone) and the top from the patched copy's. Neither was
+synthesized again and no RTL changed: the grade closed on layout levers. The slice's repair took more LVT and
+SLVT cells, both clock trees are SLVT, and `clk` enters on the east edge at mid-height (y = 401.424 um, M6)
+instead of the south edge, which took the mean clock arrival at the top's registers at SS from 521 to 349 ps. A hold repair
+stage on the routed top (`flow/hold_eco.tcl`) mends the scan-shift hold paths that global route under-reads.
+The sign-off configurations are `signoff/csc_slice_1100mhz.toml` and `signoff/csc_top_1100mhz.toml`, built
+in `build/1100mhz` by `make signoff-1100mhz`, with views by `make handoff-1100mhz`. `make signoff` builds
+release 1.1 as before.
+
+**Status.** In the release run release-1.2 (runs record *Release 1.2*), a clean clone of commit a510727 beside
+the locked limits with an empty HOME, the sign-off command in its release form gave SIGNOFF PASS on both grade
+configurations: `csc_slice_1100mhz` with 29 checks and `csc_top_1100mhz` with 30. `make signoff-1100mhz`
+still exited 2, on two of our own checks. Flat timing missed two of its margins: the slip feedback output
+`cpr_fb_quad[15]` had 22.2 ps of setup against 25 ps, and the FEC registers lay up to 22.6 ps before the mean
+clock arrival of every `clk` register at SS, against 20 ps. The committed spare table of the grade's top was
+also stale (it came from an earlier layout) and has since been written again from this layout. `make
+handoff-1100mhz` exited 2, because the view constraints were copied without the base file that the grade's
+constraints read; that is mended, and the views were written and read back again in the working tree
+(handoff-1100mhz-2). So the grade is not signed off.
+
+| figure | release 1.1 (release-1.1b) | 1.1 GHz grade (release-1.2) |
+|---|---|---|
+| sign-off, release form | slice PASS (29), base top PASS (30) | slice PASS (29), top PASS (30) |
+| core clock | 1.0 ns | 0.909 ns |
+| slice setup / hold | +46.5 / +6.5 ps | +34.8 / +9.4 ps |
+| top setup / hold (slices by their views) | +33.1 / +14.0 ps | +27.9 / +15.9 ps |
+| CPR and FEC port paths, sign-off timer (`port-slack`) | 33.1 / 14.0 ps | 27.9 / 20.7 ps |
+| flat timing, every path | +34.3 / +10.0 ps | +22.2 / +10.0 ps |
+| port paths, flat | 34.3 / 13.1 ps | **22.2** / 17.6 ps (margin 25 / 10) |
+| strips' port registers off the block's mean arrival, flat, SS | −13.6 to +3.3 ps | **−22.6** to +2.1 ps (margin 20) |
+| mean `clk` arrival at SS / FF, top | 521.1 / 330.4 ps | 348.5 / 233.8 ps |
+| clock skew, top / port registers off the top's mean | 38.8 / 15.8 ps | 66.6 / 24.4 ps |
+| slice insertion at SS, skew | 179.7 ps, 11.9 ps | 154.1 ps, 12.1 ps |
+| SRAM pin paths against the clock at SS (func, bist) | 401.4, 323.1 ps | 325.6, 369.7 ps (reserve 50 ps held) |
+| SLVT share, slice / top | 2.8% / 10.3% | 6.1% / 9.1% |
+| placed cells, slice / top | 19,565 / 74,831 | 19,768 / 75,187 |
+| utilization, slice / top (sign-off) | 54.6% / 63.0% | 54.7% / 63.1% |
+| outline | 12,272.8 / 171,998 um² | the same |
+| static IR drop, slice / top | 0.37% / 1.60% | 0.39% / 1.93% (limits 1% / 2%) |
+| power on the workload at TT, top / each slice | 379.96 / 39.31 mW at 1.0 GHz | 420.69 / 43.35 mW at 1.1 GHz |
+| latency, throughput, BIST | 263 cycles, 64 symbols a cycle, 5,153 cycles | 263 cycles, 64 symbols a cycle (70.4 GBd), 5,132 cycles in the bench |
+| mutants, top | 29 of 30 (survivor 18) | 29 of 30 |
+| scan chains, top | 15 of 907 to 908 flops on `clk` | 15 of 907 to 909 |
+
+The runs record *Release 1.2* gives every run behind these figures.
 
 ## Building and testing
 
