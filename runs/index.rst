@@ -859,3 +859,13 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - 357 windows at the top, clean
      - grade slice PASS, grade top PASS; flat timing and the top's spare table failed, make signoff-1100mhz exit 2; handoff exit 2; release 1.1 files the same bytes
      - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - handoff-1100mhz-2
+     - both
+     - make handoff-1100mhz in the working tree, after the view constraints were mended
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view of both grade levels written and read back (16 files each); the top's layout rebuilt byte for byte
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_

@@ -243,10 +243,10 @@ The runs record *Release 1.2* gives every run behind these figures.
 
 The test command is `make test` (CI calls it through `.ci/run`). It runs the reference model's tests, the
 sign-off command's bench and mutant checks on both levels, its bench check on release 1.1's patched copy
-(`make eco-bench`), both syntheses, the slice's flow to detailed
+(`make eco-bench`, with the unit bench of the patched BIST controller and its one-cycle-late control), the
+lock, design and bench checks and the early sign-off of both 1.1 GHz grade configurations, both syntheses, the slice's flow to detailed
 placement with its layout and floorplan checks, equivalence of the placed slice netlist, the early sign-off of
-both levels, the four-state reset check and the scan shift through the slice's chains. It takes about 20
-minutes. Other targets: `make vectors` (regenerates tests/cases from the
+both levels, the four-state reset check and the scan shift through the slice's chains. It took 32 minutes in ci7, beside a release run. Other targets: `make vectors` (regenerates tests/cases from the
 model), `make synth`, `make slice-place`, `make top-place`, `make slice-final`, `make top-final`, `make handoff`,
 and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command on each in its release form
 and our own checks (flat timing with the port path margins and arrivals, the SRAM reserve, the top's port path
@@ -263,6 +263,11 @@ Release 1.1 adds `make eco-tree` (the patched copy), `make eco-map` (the change'
 tables, `SPARE_CHECK=1` compares them with the committed ones), `make -f flow/Makefile LEVEL=csc_top eco-cells` (the
 ECO'd top's cells against the base's) and `eco-slack` (slack through the nets the change routed) and `make gatesim-eco` (the gate-level runs with
 the patched bench); `make signoff` runs them all, with the sign-off command on `signoff/csc_top_eco.toml`.
+Release 1.2 adds `make grade-tree` (the grade's design descriptions), `make slice-final-1100mhz` and
+`make top-final-1100mhz` (the grade's layouts in `build/1100mhz`), `make signoff-1100mhz` (both grade levels to
+GDS, the sign-off command on both grade configurations in its release form, and our own checks at 909 ps) and
+`make handoff-1100mhz` (its views in `build/1100mhz/handoff`). In release-1.2 `make signoff-1100mhz` took
+1 hour 26 minutes at `SIGNOFF_JOBS=12`.
 `make -f flow/Makefile LEVEL=csc_top bump-feeds` writes the top's supply feed points into its sign-off
 configuration and `doc/csc_top_bumps.csv` from the routed layout.
 
