@@ -869,3 +869,13 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - n/a
      - every view of both grade levels written and read back (16 files each); the top's layout rebuilt byte for byte
      - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - ci8
+     - both
+     - clean clone of 7835fc5, .ci/run with an empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - CI PASS in 1,804 s
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_

@@ -246,7 +246,7 @@ sign-off command's bench and mutant checks on both levels, its bench check on re
 (`make eco-bench`, with the unit bench of the patched BIST controller and its one-cycle-late control), the
 lock, design and bench checks and the early sign-off of both 1.1 GHz grade configurations, both syntheses, the slice's flow to detailed
 placement with its layout and floorplan checks, equivalence of the placed slice netlist, the early sign-off of
-both levels, the four-state reset check and the scan shift through the slice's chains. It took 32 minutes in ci7, beside a release run. Other targets: `make vectors` (regenerates tests/cases from the
+both levels, the four-state reset check and the scan shift through the slice's chains. It took 30 minutes in ci8 (32 in ci7, beside a release run). Other targets: `make vectors` (regenerates tests/cases from the
 model), `make synth`, `make slice-place`, `make top-place`, `make slice-final`, `make top-final`, `make handoff`,
 and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command on each in its release form
 and our own checks (flat timing with the port path margins and arrivals, the SRAM reserve, the top's port path
