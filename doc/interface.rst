@@ -461,8 +461,8 @@ read-only register are ignored with OKAY. Field bits not listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4353_4301
-     - block identifier
+     - 0x4353_4303
+     - block identifier, [7:0] revision
    * - 0x010
      - ``PENALTY``
      - RW
@@ -488,8 +488,8 @@ read-only register are ignored with OKAY. Field bits not listed read 0.
      - ``BIST_STATUS``
      - RO
      - 0
-     - [0] done, [1] fail, [2] running, [12:8] log entries (0 to 16),
-       [31:16] fail count
+     - [0] done, [1] fail, [2] running, [3] log_overflow, [12:8] log
+       entries (0 to 16), [31:16] fail count
    * - 0x040 + 4i
      - ``BIST_LOG[i]``, i = 0 to 15
      - RO
@@ -518,6 +518,22 @@ The ``PENALTY``, ``SEED`` and ``LAG`` fields drive ``cfg_pen1``,
 slice. The fail count adds the number of failing macros of every failing
 read and saturates at 0xFFFF. The log keeps the first 16 failing (slice,
 read) reports in order of arrival, in slice order within a cycle.
+
+``log_overflow`` is set when a failing (slice, read) report is not logged
+because the log is full. Every slice reports a given read in the same
+cycle, so the cycle that fills the log can also carry reports past the
+sixteenth, and those set the bit as well. For example, with
+15 entries logged and both slices of a row failing the same read, the first
+report becomes entry 16 and the second is dropped, which sets the bit. With
+14 entries logged the same pair gives 16 entries and the bit stays clear.
+The bit is updated on the same core clock edge as the entry count, and a
+``BIST_STATUS`` read that shows the count of an overflowing cycle also shows
+the bit. A BIST start and a core reset clear it. A start written during a
+run is ignored and leaves the bit as it is, and a fabric reset does not
+change it.
+
+Bits [7:0] of ``ID`` are the revision, which steps with every change of the
+block (0x03 in this release).
 
 A transfer starts when ``ahb_hsel`` and ``ahb_hready`` are high with
 ``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY transfers get OKAY with no wait

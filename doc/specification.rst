@@ -375,6 +375,10 @@ unavailable the request is cleared, whatever ``hresetn`` does. A fabric
 reset alone holds a raised request until its acknowledge. The outcomes are
 tabled in the interface specification, section *Requests that meet*.
 
+Bits [7:0] of ``ID`` are the block's revision, 0x03 in this release. Each
+revision bit comes from a tie cell of its own in the layout, which lets a
+metal change step the revision along with its fix.
+
 Memory BIST
 -----------
 
@@ -404,6 +408,14 @@ order of arrival, in slice order within a cycle, each with the slice, the
 lowest failing macro, the address, the bit and the mask. A fault on a path
 shared by several macros thus shows in the mask. ``done`` is set at the end,
 and ``fail`` when the count is not 0.
+
+A report that finds the log full is dropped and sets ``log_overflow``. A
+full log with the bit clear therefore still holds every failing report of
+the run. All slices report a read in the same cycle, and the cycle that
+fills the log can drop some of its own reports, which set the bit too. We
+set the bit from the entry count's saturation condition and clear it with
+the count, which keeps the two on the same clock edge. The rule and its
+examples are given in the interface specification, section *Register map*.
 
 A run is started by an AHB write. ``bist_enable`` is high for the whole run
 and the pipeline flush after it. While it is high every slice's datapath is

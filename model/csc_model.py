@@ -1,6 +1,7 @@
 """Cycle-accurate reference model of csc_top and csc_slice in the core clock domain."""
 
 from collections import deque
+from itertools import product
 from dataclasses import dataclass, field
 
 LANES = 8
@@ -405,7 +406,7 @@ REG_PENALTY = 0x010
 REG_SEED = 0x014
 REG_LAG = 0x018
 REG_SLIPS = 0x100
-ID_VALUE = 0x43534301
+ID_VALUE = 0x43534303
 
 
 class CscTop:
@@ -516,3 +517,290 @@ class CscTop:
 
         self.cycle += 1
         return results
+
+
+# memory BIST
+
+BIST_ADDRESSES = 256
+LOG_ENTRIES = 16
+FAIL_COUNT_MAX = 0xFFFF
+ALL_MACROS = 10
+MACRO_SIZES = [(128, 64)] * 8 + [(256, 32)] * 2
+FAULT_FIELDS = {"": 4, "a": 4, "n": 4, "t": 5, "c": 8}
+
+# March C- after the first write: (ascending, polarity of the read); each element writes the inverse
+MARCH_ELEMENTS = ((True, 0), (True, 1), (False, 0), (False, 1))
+
+
+class BistUndetermined(Exception):
+    """A read compares bits that depend on what the words held before the run."""
+
+
+@dataclass(frozen=True)
+class SramFault:
+    kind: str
+    slice: int
+    macro: int
+    fields: tuple
+
+
+def parse_sram_faults(text):
+    """Entries of +sram_fault in the syntax of the SRAM simulation models."""
+    faults = []
+    for entry in filter(None, text.split(",")):
+        kind = entry[0] if entry[0].isalpha() else ""
+        values = tuple(int(value) for value in (entry[2:] if kind else entry).split(":"))
+        if kind not in FAULT_FIELDS or len(values) != FAULT_FIELDS[kind]:
+            raise ValueError(f"cannot read SRAM fault {entry}")
+        slice_index, macro = values[:2]
+        if not 0 <= slice_index < SLICES or not 0 <= macro <= (ALL_MACROS if kind == "" else ALL_MACROS - 1):
+            raise ValueError(f"SRAM fault {entry} names no macro")
+        faults.append(SramFault(kind, slice_index, macro, values[2:]))
+    return faults
+
+
+def march_operations():
+    """One (background, element, address, write, polarity) a cycle, 5,120 in all."""
+    for background in (0, 1):
+        for address in range(BIST_ADDRESSES):
+            yield background, 0, address, True, 0
+        for element, (ascending, polarity) in enumerate(MARCH_ELEMENTS, start=1):
+            for step in range(BIST_ADDRESSES):
+                address = step if ascending else BIST_ADDRESSES - 1 - step
+                yield background, element, address, False, polarity
+                yield background, element, address, True, 1 - polarity
+        for address in range(BIST_ADDRESSES):
+            yield background, 5, address, False, 0
+
+
+def background_word(background, polarity, address, bits):
+    even = polarity ^ (background & address & 1)
+    odd = polarity ^ (background & ~address & 1)
+    pair = even | (odd << 1)
+    return int(format(pair, "02b") * (bits // 2), 2)
+
+
+class FaultyMacro:
+    """One SRAM with its faults. Words are (value, known) pairs, so unknown start contents are tracked."""
+
+    def __init__(self, words, bits, faults, start):
+        self.words = words
+        self.bits = bits
+        self.full = (1 << bits) - 1
+        self.value = [0] * words
+        self.known = [0] * words
+        self.stuck_mask = 0
+        self.stuck_value = 0
+        self.word_of = list(range(words))
+        self.none_word = {}
+        self.no_rise = [0] * words
+        self.no_fall = [0] * words
+        self.couplings = []
+        named = set()
+        for fault in faults:
+            f = fault.fields
+            if fault.kind == "":
+                self.stuck_mask |= 1 << f[0]
+                self.stuck_value = (self.stuck_value & ~(1 << f[0])) | (f[1] << f[0])
+            elif fault.kind == "a":
+                self.word_of[f[0]] = f[1]
+            elif fault.kind == "n":
+                self.word_of[f[0]] = None
+                self.none_word[f[0]] = self.full if f[1] else 0
+            elif fault.kind == "t":
+                if f[2]:
+                    self.no_rise[f[0]] |= 1 << f[1]
+                else:
+                    self.no_fall[f[0]] |= 1 << f[1]
+                    named.add((f[0], f[1]))
+            else:
+                self.couplings.append(f)
+                named.update({(f[0], f[1]), (f[3], f[4])})
+
+        # A bit that cannot rise stays at the 0 that the model starts it with. Named bits that the
+        # functional traffic may have changed take their value from start, or stay unknown.
+        for word in range(words):
+            self.known[word] = self.no_rise[word]
+        for word, bit in named:
+            self.known[word] &= ~(1 << bit)
+            if start is not None and (word, bit) in start:
+                self.known[word] |= 1 << bit
+                self.value[word] |= start[(word, bit)] << bit
+
+    def named_bits(self):
+        bits = {(f[0], f[1]) for f in self.couplings} | {(f[3], f[4]) for f in self.couplings}
+        bits |= {(word, bit) for word in range(self.words) for bit in range(self.bits)
+                 if (self.no_fall[word] >> bit) & 1}
+        return sorted(bits)
+
+    def access(self, address, write, data):
+        word = self.word_of[address]
+        if word is None:
+            old, old_known = self.none_word[address], self.full
+        else:
+            old, old_known = self.value[word], self.known[word]
+        read = ((old & ~self.stuck_mask) | self.stuck_value, old_known | self.stuck_mask)
+        if write and word is not None:
+            self._write(word, old, old_known, data)
+        return read
+
+    def _write(self, word, old, old_known, data):
+        no_rise = self.no_rise[word]
+        no_fall = self.no_fall[word]
+        value = (data & ~(no_rise & ~old)) | (old & no_fall)
+        depends = (no_rise & data) | (no_fall & ~data)
+        known = self.full & ~(depends & ~old_known)
+        victims = []
+        for aggressor_word, aggressor_bit, to, victim_word, victim_bit, victim_value in self.couplings:
+            if aggressor_word != word:
+                continue
+            before = ((old >> aggressor_bit) & 1, (old_known >> aggressor_bit) & 1)
+            after = ((value >> aggressor_bit) & 1, (known >> aggressor_bit) & 1)
+            if before[1] and after[1]:
+                trigger = before[0] != after[0] and after[0] == to
+            elif after[1] and after[0] != to:
+                trigger = False
+            else:
+                trigger = None
+            if trigger is False:
+                continue
+            if victim_word == word:
+                value, known = self._set_bit(value, known, victim_bit, victim_value, trigger)
+            else:
+                victims.append((victim_word, victim_bit, victim_value, trigger))
+        for victim_word, victim_bit, victim_value, trigger in victims:
+            self.value[victim_word], self.known[victim_word] = self._set_bit(
+                self.value[victim_word], self.known[victim_word], victim_bit, victim_value, trigger)
+        self.value[word] = value
+        self.known[word] = known
+
+    @staticmethod
+    def _set_bit(value, known, bit, bit_value, trigger):
+        mask = 1 << bit
+        if trigger:
+            return (value & ~mask) | (bit_value << bit), known | mask
+        if (known & mask) and ((value >> bit) & 1) == bit_value:
+            return value, known
+        return value, known & ~mask
+
+
+def macro_failures(words, bits, macro, faults, start=None):
+    """Failing reads of one macro over a run, as {operation index: lowest failing bit}."""
+    memory = FaultyMacro(words, bits, faults, start)
+    failures = {}
+    for index, (background, _, address, write, polarity) in enumerate(march_operations()):
+        if address >= words:
+            continue
+        expected = background_word(background, polarity, address, bits)
+        data, known = memory.access(address, write, expected)
+        if write:
+            continue
+        if known != memory.full:
+            raise BistUndetermined(f"macro {macro}: operation {index} reads bits {memory.full & ~known:x} "
+                                   "that depend on the contents before the run")
+        mismatch = data ^ expected
+        if mismatch:
+            failures[index] = (mismatch & -mismatch).bit_length() - 1
+    return failures
+
+
+def log_word(slice_index, mask, address, bit):
+    lowest = (mask & -mask).bit_length() - 1
+    return (1 << 31) | (slice_index << 28) | (lowest << 24) | (address << 16) | (bit << 10) | mask
+
+
+class BistLog:
+    """Fail count, log and log_overflow of the controller, fed one cycle of slice reports at a time."""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        """A run start or a core reset. The fabric reset leaves everything as it is."""
+        self.fail_count = 0
+        self.entries = []
+        self.overflow = False
+        self.overflow_at_fill = False
+
+    def cycle(self, reports):
+        """reports: (slice, mask, address, bit) of the slices that fail this read, in slice order."""
+        logged = len(self.entries)
+        for slice_index, mask, address, bit in reports:
+            self.fail_count = min(FAIL_COUNT_MAX, self.fail_count + bin(mask).count("1"))
+            if len(self.entries) < LOG_ENTRIES:
+                self.entries.append(log_word(slice_index, mask, address, bit))
+            else:
+                self.overflow = True
+        # The count reaches 16 in this cycle with reports past it, so no read may see the full count alone.
+        if logged < LOG_ENTRIES == len(self.entries) and self.overflow:
+            self.overflow_at_fill = True
+
+    def status(self, done=True, running=False):
+        return ((self.fail_count << 16) | (len(self.entries) << 8) | (int(self.overflow) << 3)
+                | (int(running) << 2) | (int(self.fail_count != 0) << 1) | int(done))
+
+
+@dataclass(frozen=True)
+class BistResult:
+    status: int
+    entries: tuple
+    overflow_at_fill: bool
+    reports: tuple
+
+
+def bist_result(failures):
+    """Result of a run from {(slice, macro): {operation: lowest failing bit}}."""
+    by_operation = {}
+    for (slice_index, macro), reads in failures.items():
+        for operation, bit in reads.items():
+            by_operation.setdefault(operation, {}).setdefault(slice_index, {})[macro] = bit
+    operations = list(march_operations())
+    log = BistLog()
+    reports = []
+    for operation in sorted(by_operation):
+        address = operations[operation][2]
+        cycle = []
+        for slice_index in sorted(by_operation[operation]):
+            macros = by_operation[operation][slice_index]
+            mask = sum(1 << macro for macro in macros)
+            cycle.append((slice_index, mask, address, macros[min(macros)]))
+        log.cycle(cycle)
+        reports.append((operation, tuple(cycle)))
+    return BistResult(log.status(), tuple(log.entries), log.overflow_at_fill, tuple(reports))
+
+
+def bist_outcomes(text, clean=False):
+    """Every result that a run with the faults of text can give.
+
+    With clean set, every bit that a fault names starts at 0, as in the SRAM models before any traffic.
+    Otherwise the traffic before the run may have left any value in those bits, and each macro is run
+    from every combination of them.
+    """
+    faults = parse_sram_faults(text)
+    per_macro = {}
+    for fault in faults:
+        macros = range(ALL_MACROS) if fault.macro == ALL_MACROS else (fault.macro,)
+        for macro in macros:
+            per_macro.setdefault((fault.slice, macro), []).append(fault)
+
+    choices = []
+    for (slice_index, macro), own in sorted(per_macro.items()):
+        words, bits = MACRO_SIZES[macro]
+        named = FaultyMacro(words, bits, own, None).named_bits()
+        if clean:
+            starts = [{position: 0 for position in named}]
+        else:
+            starts = [dict(zip(named, values)) for values in product((0, 1), repeat=len(named))]
+        alternatives = []
+        for start in starts:
+            reads = macro_failures(words, bits, macro, own, start)
+            if reads not in alternatives:
+                alternatives.append(reads)
+        choices.append([((slice_index, macro), reads) for reads in alternatives])
+
+    outcomes = []
+    for combination in product(*choices):
+        result = bist_result(dict(combination))
+        if result not in outcomes:
+            outcomes.append(result)
+    return outcomes

@@ -1,11 +1,14 @@
 """Hand-worked checks of the reference model."""
 
 import random
+import sys
+from pathlib import Path
 
 import pytest
 
-from csc_model import (Config, Prbs7, Slice, SliceInputs, distance, join_symbol, modulo_argmin,
-                       modulo_less, rotate, rotate_symbol)
+from csc_model import (ID_VALUE, MACRO_SIZES, BistLog, BistUndetermined, Config, CscTop, Prbs7, Slice,
+                       SliceInputs, bist_outcomes, distance, join_symbol, log_word, macro_failures,
+                       march_operations, modulo_argmin, modulo_less, parse_sram_faults, rotate, rotate_symbol)
 
 SLIP_STEP = 200
 SYNC_STEP = 10
@@ -131,3 +134,187 @@ def test_single_slip_reported_once(slip_outputs):
 def test_wrong_expectation_fails(slip_outputs):
     with pytest.raises(AssertionError):
         check_single_slip(slip_outputs, SLIP_STEP + 257)
+
+
+# memory BIST
+
+def test_revision():
+    assert ID_VALUE == 0x4353_4303
+    assert CscTop().read(0x000) == 0x4353_4303
+
+
+def single_reports(count, first_address=0):
+    return [[(count_index % 8, 1 << 8, first_address + count_index, 0)] for count_index in range(count)]
+
+
+def run_log(cycles):
+    log = BistLog()
+    for reports in cycles:
+        log.cycle(reports)
+    return log
+
+
+def row_pair(address):
+    return [(4, 1 << 9, address, 3), (5, 1 << 9, address, 3)]
+
+
+def test_log_overflow_pair_past_fifteen():
+    log = run_log(single_reports(15) + [row_pair(0x96)])
+    assert len(log.entries) == 16
+    assert log.entries[15] == log_word(4, 1 << 9, 0x96, 3)
+    assert log.overflow and log.overflow_at_fill
+    assert log.status() == 0x0011_100B
+
+
+def test_log_overflow_pair_past_fourteen():
+    log = run_log(single_reports(14) + [row_pair(0x96)])
+    assert len(log.entries) == 16
+    assert not log.overflow and not log.overflow_at_fill
+    assert log.status() == 0x0010_1003
+
+
+def test_log_overflow_single_reports():
+    full = run_log(single_reports(16))
+    assert not full.overflow
+    over = run_log(single_reports(17))
+    assert over.overflow and not over.overflow_at_fill
+    assert over.fail_count == 17
+
+
+def test_log_overflow_cleared_by_start():
+    log = run_log(single_reports(20))
+    assert log.status() & 0x8
+    log.clear()
+    assert log.status(done=False, running=True) == 0x0000_0004
+
+
+def test_fail_count_saturates():
+    log = run_log([[(slice_index, 0x3FF, address % 256, 0) for slice_index in range(8)]
+                   for address in range(900)])
+    assert log.fail_count == 0xFFFF
+    assert len(log.entries) == 16
+
+
+def test_wrong_overflow_expectation_fails():
+    with pytest.raises(AssertionError):
+        assert not run_log(single_reports(15) + [row_pair(0x96)]).overflow
+
+
+def test_march_length():
+    operations = list(march_operations())
+    assert len(operations) == 5120
+    assert operations[256] == (0, 1, 0, False, 0)
+    assert operations[1280] == (0, 3, 255, False, 0)
+    assert operations[-1] == (1, 5, 255, False, 0)
+
+
+def test_fault_syntax():
+    faults = parse_sram_faults("3:5:17:1,a:2:5:67:33,t:3:8:200:13:1,c:0:3:10:2:1:30:2:1")
+    assert [fault.kind for fault in faults] == ["", "a", "t", "c"]
+    assert faults[3].fields == (10, 2, 1, 30, 2, 1)
+    with pytest.raises(ValueError):
+        parse_sram_faults("t:3:8:200:13")
+    with pytest.raises(ValueError):
+        parse_sram_faults("a:2:10:1:2")
+
+
+def entry(slice_index, macro, address, bit):
+    return log_word(slice_index, 1 << macro, address, bit)
+
+
+# Logs derived by hand from March C-, each failing read failing in one macro. The elements are M0 any(w0),
+# M1 up(r0,w1), M2 up(r1,w0), M3 down(r0,w1), M4 down(r1,w0) and M5 any(r0), on bg0 (solid) and then bg1
+# (checkerboard, bit i of address a is (i + a) mod 2). The 128-word lanes skip addresses of 128 and up.
+
+def test_decoder_faults():
+    # Slice 2 lane 5: address 0x43 reaches word 0x21. Both are odd, so both backgrounds fail alike in all
+    # bits. The w1 of M1 at 0x21 lands in the shared word, so the r0 of M1 at 0x43 fails and M2 fails there
+    # again. Descending, 0x43 comes first, so M3 and M4 fail at 0x21.
+    # Slice 5 survivor Y: 0xB4 reaches no word and reads 0. On bg0 the r1 of M2 and M4 fail (bit 0), on bg1
+    # all five reads: r0 at the odd bits (bit 1) and r1 at the even bits (bit 0).
+    bg0 = [entry(2, 5, 0x43, 0), entry(2, 5, 0x43, 0), entry(5, 9, 0xB4, 0), entry(2, 5, 0x21, 0),
+           entry(5, 9, 0xB4, 0), entry(2, 5, 0x21, 0)]
+    bg1 = [entry(2, 5, 0x43, 0), entry(5, 9, 0xB4, 1), entry(2, 5, 0x43, 0), entry(5, 9, 0xB4, 0),
+           entry(5, 9, 0xB4, 1), entry(2, 5, 0x21, 0), entry(5, 9, 0xB4, 0), entry(2, 5, 0x21, 0),
+           entry(5, 9, 0xB4, 1)]
+    [result] = bist_outcomes("a:2:5:67:33,n:5:9:180:0")
+    assert list(result.entries) == bg0 + bg1
+    assert result.status == 0x000F_0F03
+
+    # A falling write at bit 4 of 0x40 sets bit 4 of 0xE0 in slice 0 survivor X. M4 does it after writing
+    # 0xE0, so the r0 of M5 at 0xE0 fails on both backgrounds, last of all on bg1: the 17th read is dropped.
+    [result] = bist_outcomes("a:2:5:67:33,n:5:9:180:0,c:0:8:64:4:0:224:4:1")
+    assert list(result.entries) == bg0 + [entry(0, 8, 0xE0, 4)] + bg1
+    assert result.status == 0x0011_100B and not result.overflow_at_fill
+
+
+def test_transition_faults():
+    # Slice 3 survivor X: bit 13 of 0xC8 cannot rise. On bg0 the r1 of M2 and M4 fail; on bg1 the bit's
+    # background is 1 and the r0 of M1, M3 and M5 fail.
+    # Slice 4 lane 2: bit 41 of 0x5A cannot fall. On bg0 the r0 of M3 and M5 fail, and the r0 of M1 too
+    # when the traffic left the bit at 1 (the second outcome). On bg1 the r1 of M2 and M4 fail.
+    survivor = entry(3, 8, 0xC8, 13)
+    lane = entry(4, 2, 0x5A, 41)
+    first = [survivor, lane, survivor, lane] + [survivor, lane, survivor, lane, survivor]
+    outcomes = bist_outcomes("t:3:8:200:13:1,t:4:2:90:41:0")
+    assert [list(result.entries) for result in outcomes] == [first, [lane] + first]
+    [clean] = bist_outcomes("t:3:8:200:13:1,t:4:2:90:41:0", clean=True)
+    assert list(clean.entries) == first
+
+
+COUPLING_FAULTS = ("c:0:3:10:2:1:30:2:1,c:0:3:30:2:0:20:2:0,c:1:8:64:20:0:224:20:0,"
+                   "c:6:7:17:3:1:49:3:0,c:6:7:49:3:1:33:3:0,c:7:9:240:6:0:144:7:0")
+
+
+def test_coupling_faults():
+    # Slice 0 lane 3: the w1 of M1 at 0x0A sets 0x1E before its r0 (M1), and the w0 of M4 at 0x1E clears
+    # 0x14 (M4). Slice 6 lane 7: the w1 of M1 at 0x31 clears 0x21 (M2), the w1 of M3 at 0x11 clears 0x31 (M4).
+    # Slice 1 survivor X: the w0 of M2 at 0x40 clears 0xE0 before M2 reads it. Slice 7 survivor Y: a falling
+    # write at 0xF0 clears bit 7 of 0x90, seen by M4 on bg0 and by M3 on bg1.
+    one = [entry(0, 3, 0x1E, 2), entry(6, 7, 0x21, 3), entry(1, 8, 0xE0, 20), entry(7, 9, 0x90, 7),
+           entry(6, 7, 0x31, 3), entry(0, 3, 0x14, 2)]
+    [result] = bist_outcomes(COUPLING_FAULTS)
+    assert list(result.entries) == one + one
+
+    # Slices 4 and 5 (row 2) fail together in M5 at 0xE0 on each background, the second time as
+    # entries 15 and 16.
+    pair = [entry(4, 8, 0xE0, 4), entry(5, 8, 0xE0, 4)]
+    [result] = bist_outcomes(COUPLING_FAULTS + ",c:4:8:64:4:0:224:4:1,c:5:8:64:4:0:224:4:1")
+    assert list(result.entries) == one + pair + one + pair
+    assert result.status == 0x0010_1003
+    assert result.reports[-1][1] == ((4, 1 << 8, 0xE0, 4), (5, 1 << 8, 0xE0, 4))
+
+
+def test_pair_after_fifteen():
+    # 7 reads of the none word in slice 1 and 8 of the pair before its last cycle, bg1 M5 at 0x96.
+    [result] = bist_outcomes("n:1:8:100:0,t:4:9:150:3:1,t:5:9:150:3:1")
+    assert sum(len(reports) for _, reports in result.reports) == 17
+    assert result.reports[-1][1] == ((4, 1 << 9, 0x96, 3), (5, 1 << 9, 0x96, 3))
+    assert result.entries[-1] == entry(4, 9, 0x96, 3)
+    assert result.status == 0x0011_100B and result.overflow_at_fill
+
+
+def test_sixteen_single_reads():
+    [result] = bist_outcomes("n:2:4:40:1,n:3:9:200:1")
+    assert [len(reports) for _, reports in result.reports] == [1] * 16
+    assert result.entries[-1] == entry(3, 9, 0xC8, 0)
+    assert result.status == 0x0010_1003
+
+
+def test_stuck_lanes():
+    [result] = bist_outcomes("3:5:17:1,1:2:40:1,0:7:28:1,0:7:45:1")
+    assert result.status == 0x0980_100B and result.overflow_at_fill
+    assert result.entries[:3] == (entry(0, 7, 0, 28), entry(1, 2, 0, 40), entry(3, 5, 0, 17))
+
+
+def test_contents_before_the_run():
+    # A bit that cannot fall keeps a 1 left by the traffic, which a read can see.
+    words, bits = MACRO_SIZES[2]
+    with pytest.raises(BistUndetermined):
+        macro_failures(words, bits, 2, parse_sram_faults("t:4:2:90:41:0"), start={})
+
+
+def test_results_file_is_current():
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tests"))
+    import gen_cases
+    assert gen_cases.BIST_RESULTS.read_text() == gen_cases.bist_results_text()

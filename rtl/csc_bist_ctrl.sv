@@ -4,8 +4,9 @@
 // background, one operation a cycle and 5,120 in all. Every slice gets the command two register
 // stages after the controller and its fail report comes back through two more, so all slices test
 // and report in step. We count failing macro reads and log the first 16 failing reports in
-// arrival order, lower slice first within a cycle. REPORT_LATENCY is the slice's delay from
-// bist_read to bist_fail_valid and only sets how long bist_enable stays high after the last read.
+// arrival order, lower slice first within a cycle, and flag any report that finds the log full.
+// REPORT_LATENCY is the slice's delay from bist_read to bist_fail_valid and only sets how long
+// bist_enable stays high after the last read.
 module csc_bist_ctrl #(
   parameter int REPORT_LATENCY = 4
 ) (
@@ -73,6 +74,8 @@ module csc_bist_ctrl #(
   logic [3:0]       report_count;
   logic [4:0]       log_count;
   logic [5:0]       log_sum;
+  logic             log_drop;
+  logic             log_overflow;
   logic [15:0][26:0] log_entry;
 
   logic [4:0]            read_index_q;
@@ -235,12 +238,21 @@ module csc_bist_ctrl #(
   end
 
   assign log_sum = 6'(log_count) + 6'(report_count);
+  assign log_drop = log_sum > 6'd16;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (start && !running))
       log_count <= '0;
     else
-      log_count <= log_sum > 6'd16 ? 5'd16 : log_sum[4:0];
+      log_count <= log_drop ? 5'd16 : log_sum[4:0];
+  end
+
+  // log overflow
+  always_ff @(posedge clk) begin
+    if (!rst_n || (start && !running))
+      log_overflow <= 1'b0;
+    else
+      log_overflow <= log_overflow || log_drop;
   end
 
   // log entries, written once each, data only
@@ -289,7 +301,7 @@ module csc_bist_ctrl #(
     end
   end
 
-  assign status = {fail_count, 3'b000, log_count, 5'b00000, running, fail_count != 16'd0, done};
+  assign status = {fail_count, 3'b000, log_count, 4'b0000, log_overflow, running, fail_count != 16'd0, done};
 
   always_ff @(posedge clk) begin
     if (!read_index_q[4])

@@ -2,14 +2,14 @@
 //
 // Synthesis defines CSC_KIT_TIES and takes each bit from a kit tie cell of its own, which synthesis and layout
 // keep. A metal change then steps the revision by moving a bit's load from its tie cell to a spare tie of the
-// other value. Simulation and the equivalence checks read the same value as a constant. This design reads 0x01.
+// other value. Simulation and the equivalence checks read the same value as a constant. This design reads 0x03.
 module csc_revision (
   output logic [7:0] revision
 );
 
 `ifdef CSC_KIT_TIES
   TIEHIx1_ASAP7_75t_R u_bit0 (.H (revision[0]));
-  TIELOx1_ASAP7_75t_R u_bit1 (.L (revision[1]));
+  TIEHIx1_ASAP7_75t_R u_bit1 (.H (revision[1]));
   TIELOx1_ASAP7_75t_R u_bit2 (.L (revision[2]));
   TIELOx1_ASAP7_75t_R u_bit3 (.L (revision[3]));
   TIELOx1_ASAP7_75t_R u_bit4 (.L (revision[4]));
@@ -17,7 +17,7 @@ module csc_revision (
   TIELOx1_ASAP7_75t_R u_bit6 (.L (revision[6]));
   TIELOx1_ASAP7_75t_R u_bit7 (.L (revision[7]));
 `else
-  assign revision = 8'h01;
+  assign revision = 8'h03;
 `endif
 
 endmodule

@@ -1,16 +1,22 @@
 #!/usr/bin/env python3
-"""Writes tests/cases/NAME.{in,out,reg,cnt}.hex from the reference model: python3 tests/gen_cases.py [NAME ...]"""
+"""Writes tests/cases/NAME.{in,out,reg,cnt}.hex and bist_results.txt from the reference model.
 
+Usage: python3 tests/gen_cases.py [NAME ...], with bist_results as the name of the BIST results.
+"""
+
+import json
 import random
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
-from csc_model import (CscTop, Config, EnginePort, IDLE_PORT, LANES, SLICES, TopInputs,  # noqa: E402
-                       REG_LAG, REG_PENALTY, REG_SEED, join_symbol, rotate, split_symbol)
+from csc_model import (CscTop, Config, EnginePort, IDLE_PORT, LANES, LOG_ENTRIES, SLICES,  # noqa: E402
+                       TopInputs, REG_LAG, REG_PENALTY, REG_SEED, bist_outcomes, join_symbol, rotate, split_symbol)
 
 CASE_DIR = Path(__file__).resolve().parent / "cases"
+DESIGN = Path(__file__).resolve().parent.parent / "design.json"
+BIST_RESULTS = CASE_DIR / "bist_results.txt"
 
 RESET_LINES = 20
 TRAFFIC_START = RESET_LINES + 300
@@ -691,10 +697,46 @@ CASES = {
 }
 
 
+# expected BIST results
+
+def bench_fault_sets():
+    """The +sram_fault text of every BIST run in the bench list, "" for a run without faults."""
+    fault_sets = []
+    for entry in json.loads(DESIGN.read_text())["bench"]["plusargs"]:
+        words = dict(word[1:].split("=", 1) for word in entry.split() if "=" in word)
+        if not any(test.startswith("bist") for test in words.get("test", "").split(",")):
+            continue
+        faults = words.get("sram_fault", "")
+        if faults not in fault_sets:
+            fault_sets.append(faults)
+    return fault_sets
+
+
+def bist_results_text():
+    lines = ["# BIST results of the reference model for the fault sets of the bench list in design.json.",
+             "# Written by tests/gen_cases.py bist_results; do not edit.",
+             "# faults (- for none), BIST_STATUS after the run, 1 when the report that fills the log comes",
+             "# with one that is dropped, and the 16 BIST_LOG words. A fault set has one line an outcome."]
+    for faults in bench_fault_sets():
+        for result in bist_outcomes(faults):
+            words = list(result.entries) + [0] * (LOG_ENTRIES - len(result.entries))
+            lines.append(" ".join([faults or "-", f"{result.status:08x}", str(int(result.overflow_at_fill))]
+                                  + [f"{word:08x}" for word in words]))
+    return "\n".join(lines) + "\n"
+
+
+def write_bist_results():
+    BIST_RESULTS.write_text(bist_results_text())
+    print(f"{BIST_RESULTS.name}: {len(bench_fault_sets())} fault sets")
+
+
 def main(names):
-    for name in names or CASES:
+    for name in names or list(CASES) + ["bist_results"]:
+        if name == "bist_results":
+            write_bist_results()
+            continue
         if name not in CASES:
-            raise SystemExit(f"unknown case {name}; cases are {', '.join(CASES)}")
+            raise SystemExit(f"unknown case {name}; cases are {', '.join(CASES)}, bist_results")
         run(CASES[name]())
 
 
