@@ -12,7 +12,7 @@ GATESIM_DECODER = a:2:5:67:33,n:5:9:180:0
 GATESIM_TRANSITION = t:3:8:200:13:1,t:4:2:90:41:0
 GATESIM_COUPLING_LOW = c:0:3:10:2:1:30:2:1,c:0:3:30:2:0:20:2:0,c:1:8:64:20:0:224:20:0
 GATESIM_COUPLING = $(GATESIM_COUPLING_LOW),c:6:7:17:3:1:49:3:0,c:6:7:49:3:1:33:3:0,c:7:9:240:6:0:144:7:0
-# release 1.1: the log_overflow cases of the patched gate-level bench (make eco-tree writes it)
+# the log_overflow cases
 GATESIM_PAIR_OVERFLOW = n:1:8:100:0,t:4:9:150:3:1,t:5:9:150:3:1
 GATESIM_FULL = n:2:4:40:1,n:3:9:200:1
 GATESIM_COUPLING_PAIR = $(GATESIM_COUPLING),c:4:8:64:4:0:224:4:1,c:5:8:64:4:0:224:4:1
@@ -45,12 +45,11 @@ define gatesim_check
 endef
 
 .PHONY: gatesim scan-shift scan-slice scan-top scan-assembled bist-gates bist-gates-pass bist-gates-fault \
-	bist-gates-decoder bist-gates-transition bist-gates-coupling gatesim-eco bist-gates-overflow
-# release 1.1: every run of the base with the patched bench, and the log_overflow cases
-gatesim-eco: gatesim bist-gates-overflow
+	bist-gates-decoder bist-gates-transition bist-gates-coupling bist-gates-overflow
 gatesim: scan-shift bist-gates
 scan-shift: scan-slice scan-top scan-assembled
-bist-gates: bist-gates-pass bist-gates-fault bist-gates-decoder bist-gates-transition bist-gates-coupling
+bist-gates: bist-gates-pass bist-gates-fault bist-gates-decoder bist-gates-transition bist-gates-coupling \
+	bist-gates-overflow
 
 $(GATESIM_CELLS): $(GATESIM_SLICE) $(GATESIM_TOP) tools/gatesim_cells.py
 	mkdir -p $(@D)
@@ -92,7 +91,7 @@ bist-gates-coupling: $(GATESIM_CELLS)
 	$(call gatesim_check,bist_coupling,--top csc_bist_tb +test=bist_coupling +sram_fault=$(GATESIM_COUPLING) \
 		$(GATESIM_BIST_TB) $(GATESIM_TOP) $(GATESIM_SLICE) $(GATESIM_SRAMS))
 
-# release 1.1's log_overflow cases: 15+2 (set), exactly 16 (clear), 14+2 (clear), 17 (set)
+# log_overflow cases: 15+2 (set), exactly 16 (clear), 14+2 (clear), 17 (set)
 bist-gates-overflow: $(GATESIM_CELLS)
 	$(call gatesim_check,bist_pair_overflow,--top csc_bist_tb +test=bist_pair_overflow \
 		+sram_fault=$(GATESIM_PAIR_OVERFLOW) $(GATESIM_BIST_TB) $(GATESIM_TOP) $(GATESIM_SLICE) $(GATESIM_SRAMS))

@@ -15,14 +15,6 @@ $(SYNTH_DIR)/%/synth.v: tools/synth.tcl constraints/%.sdc $(RTL_SOURCES)
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $* $(@D) 2> $(@D).log
 
-# Synthesis of release 1.1's patched copy (make eco-tree), run in the copy's folder, where synth.tcl finds its rtl/
-# and constraints/
-build/eco/synth/synth.v: build/eco/design.json tools/synth.tcl constraints/csc_top.sdc
-	mkdir -p $(@D) build/eco/src/constraints
-	cp constraints/csc_top.sdc build/eco/src/constraints/
-	cd build/eco/src && SYNTH_THREADS=$(THREADS) $(SYNTH) $(abspath tools/synth.tcl) csc_top $(abspath $(@D)) \
-		2> $(abspath $(@D)).log
-
 # Place and route: a stage script in OpenROAD's commands, run as laypnr -exit SCRIPT
 # The stages after placement call the hooks of tools/layout_hooks.tcl for laypnr's own settings.
 export LAYOUT_HOOKS ?= $(abspath tools/layout_hooks.tcl)
@@ -52,5 +44,6 @@ include tools/equiv.mk
 include tools/xcheck.mk
 include tools/gatesim.mk
 include tools/flat.mk
-include tools/eco_unit.mk
+include tools/unit.mk
+include tools/live.mk
 .DEFAULT_GOAL := $(default_goal)
