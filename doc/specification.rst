@@ -154,13 +154,17 @@ down.
 Pilot ``k`` (counted from sync) is element ``k mod 127`` of a PRBS, one
 generator a polarization. The generator has a 7-bit state that is loaded
 from its seed (``cfg_seed_x``, ``cfg_seed_y``) at pilot 0 and again every
-127 pilots. One shift computes b = s[6] ^ s[5], then s = {s[5:0], b}, and
+127 pilots. The slice counts the pilots of a sequence (0 to 126) and
+reloads both generators in the cycles between the last pilot of a sequence
+and the next, so seeds written while the slice is synced take effect at the
+next sequence start. One shift computes b = s[6] ^ s[5], then s = {s[5:0], b}, and
 outputs b. Each pilot takes two shifts, the first giving bI and the second
 bQ, and the pilot is p = (1 − 2bI) + j(1 − 2bQ).
 
 On a pilot step the correlator takes, for each polarization, the received
 component r at ``lane + l`` for the lags l = −1, 0, +1. Lane −1 is lane 7 of
-the previous slice cycle and lane 8 is lane 0 of the next slice cycle,
+the previous slice cycle (for a pilot at step 0, the CPR input of the cycle
+before step 0) and lane 8 is lane 0 of the next slice cycle,
 valid or not. With a = rI·pI + rQ·pQ and b = rQ·pI − rI·pQ (each −256 to
 254), the quadrant correlations are corr(q) = a, −b, −a, b for q = 0 to 3.
 The pilot cost is c(q) = max(corr) − corr(q), taken at lag 0 (0 to 510, 9
@@ -171,12 +175,15 @@ Lag slips
 
 A lag slip is a dropped or inserted symbol upstream. We flag and count it,
 but never move the symbols. A window is W = 2^``cfg_lag_window`` pilots.
-Windows start at sync and restart after each window. Over a window A(l) sums
-m(l) of both polarizations. At the pilot that completes a window, and only
-with ``cfg_lag_enable`` set, dp = A(+1) − A(0) and dm = A(−1) − A(0) are
-formed (signed). If dp > threshold and dp ≥ dm, a lag +1 is taken. Otherwise,
-if dm > threshold, a lag −1 is taken. The threshold is
-``cfg_lag_threshold``, unsigned.
+Windows start at sync and restart after each window. A window ends at the
+first pilot whose count in the window reaches W, so a window that a smaller
+``cfg_lag_window`` leaves past its new length ends at its next pilot. Over a
+window A(l) sums m(l) of both polarizations. At the pilot that completes a
+window, and only with ``cfg_lag_enable`` set, dp = A(+1) − A(0) and
+dm = A(−1) − A(0) are formed (signed). If dp > threshold and dp ≥ dm, a lag
++1 is taken. Otherwise, if dm > threshold, a lag −1 is taken. The threshold
+is ``cfg_lag_threshold``, unsigned, as it stood at the window's first
+pilot.
 
 A lag +1 moves ``lane`` up by one, or from 7 to 0 with ``wait`` one larger.
 A lag −1 moves ``lane`` down by one, or from 0 to 7 with ``wait`` one
@@ -184,6 +191,14 @@ smaller. The move applies from the next pilot, so a second lag slip in the
 same direction is seen too. The lag slip sets ``out_lag`` on the output of
 the pilot step that completed the window. The accumulators are cleared at
 every window end.
+
+The quadrant decisions are not protected from a lag slip until the window
+decision that moves the lane. In that time the pilot costs come from a data
+symbol at the old lane, and with the default penalties a few such pilots
+outweigh a quadrant step there and back, so false slips can be flagged,
+counted and fed back, and symbols rotated wrongly. With ``cfg_lag_enable``
+0, or after a lag of more than one symbol within one window, the lane stays
+wrong until the next reset or BIST run.
 
 Branch metrics
 --------------
@@ -197,8 +212,10 @@ pen(1) = pen(3) = ``cfg_pen1`` and pen(2) = ``cfg_pen2``.
 A transition from state p to state s has k = (s − p) mod 4, and its branch
 metric bm(p, s) is:
 
-- on an invalid step, and on the first valid step after reset or BIST
-  (which only loads φ(prev)): 0 for k = 0 and 1,023 otherwise;
+- on an invalid step: 0 for k = 0 and 1,023 otherwise;
+- on the first valid step after reset or BIST, which only loads φ(prev):
+  C(s) for k = 0 and 1,023 otherwise (C(s) as below, so the sync step keeps
+  the cost of pilot 0 when it is the first valid step);
 - on a valid step with ``in_corr`` set for this polarization: 0 for k = k*
   and 1,023 otherwise, where k* is the k with the smallest d(k), ties to the
   lowest k;
@@ -233,17 +250,30 @@ Traceback
 ---------
 
 Decoding runs in blocks of D = 64 steps with a merge depth of T = 96. Block
-b (steps 64b to 64b+63) is traced from step e = 64b+159. The start state
-ŝ(e) is the state with the smallest path metric after step e (modulo
-compare, ties to the lowest state), and ŝ(n−1) = dec(n, ŝ(n)) down to step
-64b. The states found for steps 64b to 64b+63 are the decoded quadrants
-ŝ(n) of block b.
+b (steps 64b to 64b+63) is traced from step e = 64b+159, and ŝ(n−1) =
+dec(n, ŝ(n)) down to step 64b. The states found for steps 64b to 64b+63 are
+the decoded quadrants ŝ(n) of block b.
+
+The start state ŝ(e) is a state with the smallest path metric after step e
+(modulo compare). Where several states share it, we take the lowest of them
+whose path passes the previous block's start state at that block's start
+step e − 64. If none does, and for block 0 after reset or BIST, we take the
+lowest of them. Such ties come wherever the branch metrics give every state
+the same cost, as with pilot costs off or over a long run of invalid steps.
+There every state's path is a rotation of every other's, and the rule keeps
+each block on the path of the block before it, so the decoded quadrant
+changes only where the CPR's estimate changed. For example, with pilot costs
+off and a +1 slip on X at step 400, blocks 2 to 6 all decode the same
+absolute quadrant up to step 399 and the next one from step 400, and only
+step 400 is flagged.
 
 The decisions of one step (dec(n, 3) to dec(n, 0), 8 bits) are packed four
 steps to a 32-bit word of the polarization's ``fakeram7_256x32``, so the
 macro holds 1,024 steps. A word is written in one cycle of four, which leaves
 48 free slots in every 64 cycles. A block needs (T + D) / 4 = 40 reads, each
-walked four steps in one cycle after its read register. As an estimate, with
+walked four steps in one cycle after its read register. The first 16 reads
+(64 steps, back to step e − 64) are walked from all four states at once, and
+the walk then goes on from the chosen start state alone. As an estimate, with
 about 7 cycles from the input register to the decision of a step, block b's
 traceback starts near cycle 64b+167, its 40 reads end by about 64b+221, and
 step 64b leaves the buffer at 64b+257, some 36 cycles later. The next
@@ -276,11 +306,13 @@ Acquisition
 
 After a reset or a BIST run the quadrant is unknown until the trellis has
 seen pilots. ``out_valid`` for step n is ``in_valid(n)`` and synced at step
-n, so the output starts with the sync step. Its quadrant comes from a
-traceback that starts at least 96 steps later and so has passed at least 12
-pilots. The first resolved quadrant is loaded without a slip flag, feedback
-or count, whichever of the four offsets it is. A late ``in_sync`` only
-lengthens the time with ``out_valid`` low.
+n, so the output starts with the sync step. Its quadrant comes from the
+traceback of the sync step's block, which has passed at least pilot 0: the
+sync step carries that pilot's cost even where it is the first valid step,
+and a run of invalid steps after it keeps the path metrics apart. The first
+resolved quadrant is loaded without a slip flag, feedback or count,
+whichever of the four offsets it is. A late ``in_sync`` only lengthens the
+time with ``out_valid`` low.
 
 Slip feedback and the in_corr marker
 ------------------------------------
@@ -461,15 +493,21 @@ qualified by the handshake, bounded by ``set_max_delay``.
    * - ``func``
      - 1.0 ns
      - 2.5 ns
-     - ``scan_en`` 0, ``test_mode`` 0, collar select 0
+     - ``scan_en`` 0, ``test_mode`` 0
    * - ``bist``
      - 1.0 ns
      - 2.5 ns
-     - ``scan_en`` 0, ``test_mode`` 0, collar select 1
+     - ``scan_en`` 0, ``test_mode`` 0
    * - ``shift``
      - 10 ns
      - 10 ns
      - ``scan_en`` 1, ``test_mode`` 1
+
+Each slice's collar select switches at speed at the start and the end of
+every BIST run, one cycle before the macros take the first command of the
+collar or of the function. It is held by no case analysis, so its paths
+to the macro pins are timed at the core clock in ``func`` and ``bist`` and
+keep the SRAM reserve of 50 ps (see *Sizes and margins*).
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Setup is
 met at SS, 0.63 V, 100 C with 5% OCV and extracted parasitics, and hold also
@@ -604,7 +642,7 @@ Revision. ``ID[7:0]`` is the revision. Each of its bits comes from a tie
 cell of its own (``csc_revision``, instances ``u_regs.u_revision.u_bit0`` to
 ``u_bit7``), which synthesis and layout keep, so that a metal change steps
 the revision by moving a bit's load to a spare tie of the other value. The
-base layers read revision 0x01.
+base layers of this release read revision 0x03.
 
 Metal changes. A change is written as a patch of the sources, applied to a
 copy, and made on the base's routed top database by the ECO stage, which only
@@ -714,7 +752,7 @@ Sizes and margins
      - 10,000 − 4,000 − 30 = 5,970 ps
      -
    * - SRAM pin paths
-     - 50 ps of setup slack held in reserve on every functional path
+     - 50 ps of setup slack held in reserve on every functional path, and on the collar select's paths
      - until final SRAM timing
    * - latency
      - 263 cycles against 272
@@ -808,7 +846,9 @@ Speed grade 1.1 GHz
 
 Release 1.2 is a faster grade of release 1.1: the same function laid out anew
 for a core clock of 1.1 GHz, to take the same place on the chip beside a CPR
-and an FEC decoder that run on the same faster clock. Its RTL is release 1.1's
+and an FEC decoder that run on the same faster clock. It is deferred, and its
+layout and figures stay those of release 1.1's function, without the
+datapath and BIST timing mends of release 1.3. Its RTL is release 1.1's
 patched copy (``ID`` 0x4353_4302, ``BIST_STATUS[3]``), in base layers, with
 the spare cells and revision ties of the 1.1 base, so the grade can take metal
 changes too. Modules, instances, clocks, modes and port prefixes are those of

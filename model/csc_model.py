@@ -157,6 +157,7 @@ class Slice:
         self.pilot_index = 0
         self.prbs = [Prbs7(0), Prbs7(0)]
         self.window_count = 0
+        self.window_threshold = 0
         self.lag_sums = {-1: 0, 0: 0, 1: 0}
 
         # branch metrics and trellis
@@ -164,6 +165,7 @@ class Slice:
         self.metrics = [[0] * 4, [0] * 4]
         self.decisions = {}
         self.decoded = ({}, {})
+        self.last_start = [None, None]
         self.records = {}
         self.pending = None
 
@@ -270,20 +272,24 @@ class Slice:
                     costs.append(pilot_costs(a, b))
 
         # lag window
+        # A window takes the threshold at its first pilot, and a window that a shorter setting
+        # leaves past its length ends at its next pilot.
         lag_flag = 0
+        if self.window_count == 0:
+            self.window_threshold = config.lag_threshold
         self.window_count += 1
-        if self.window_count == 1 << config.lag_window:
+        if self.window_count >= 1 << config.lag_window:
             if config.lag_enable:
                 plus = self.lag_sums[1] - self.lag_sums[0]
                 minus = self.lag_sums[-1] - self.lag_sums[0]
-                if plus > config.lag_threshold and plus >= minus:
+                if plus > self.window_threshold and plus >= minus:
                     lag_flag = 1
                     if self.lane == LANES - 1:
                         self.lane = 0
                         self.wait += 1
                     else:
                         self.lane += 1
-                elif minus > config.lag_threshold:
+                elif minus > self.window_threshold:
                     lag_flag = 1
                     if self.lane == 0:
                         self.lane = LANES - 1
@@ -298,8 +304,12 @@ class Slice:
         if not valid:
             return IDLE_BRANCH
         if self.last_phase[polarization] is None:
+            # the first valid step allows k = 0 only, with the cost of pilot 0 where it is the sync step
             self.last_phase[polarization] = phase
-            return IDLE_BRANCH
+            if pilot is None:
+                return IDLE_BRANCH
+            return tuple(tuple(min(METRIC_MAX, pilot[s]) if s == p else METRIC_MAX for s in range(4))
+                         for p in range(4))
         delta = (phase - self.last_phase[polarization]) & PHASE_MASK
         self.last_phase[polarization] = phase
         distances = [distance(delta, k) for k in range(4)]
@@ -336,7 +346,7 @@ class Slice:
     def _traceback(self, end):
         first = end - TRACE_START
         for polarization in (0, 1):
-            state = modulo_argmin(self.metrics[polarization])
+            state = self._start_state(end, polarization)
             decoded = self.decoded[polarization]
             for n in range(end, first - 1, -1):
                 if n < first + BLOCK:
@@ -345,6 +355,25 @@ class Slice:
                     state = self.decisions[n][polarization][state]
         for n in range(first, first + BLOCK + 1):
             self.decisions.pop(n, None)
+
+    def _start_state(self, end, polarization):
+        """Of the states with the least path metric, the lowest whose path passes the previous
+        traceback's start state BLOCK steps back, else the lowest."""
+        metrics = self.metrics[polarization]
+        least = metrics[modulo_argmin(metrics)]
+        tied = [s for s in range(4) if metrics[s] == least]
+        start = tied[0]
+        previous = self.last_start[polarization]
+        if previous is not None:
+            for candidate in tied:
+                state = candidate
+                for n in range(end, end - BLOCK, -1):
+                    state = self.decisions[n][polarization][state]
+                if state == previous:
+                    start = candidate
+                    break
+        self.last_start[polarization] = start
+        return start
 
     # rotator and output register
 

@@ -57,6 +57,7 @@ module csc_pilot (
   logic [6:0]        prbs_x;
   logic [6:0]        prbs_y;
   logic [6:0]        window_count;
+  logic [6:0]        pilot_index;
   logic [31:0]       last_sym;
 
   logic              sync_step;
@@ -106,7 +107,7 @@ module csc_pilot (
 
   assign window_mask = ~(7'h7f << cfg_lag_window);
   assign window_first = window_count == 7'd0;
-  assign window_last = window_count == window_mask;
+  assign window_last = window_count >= window_mask;
 
   // tracker
   // A lag decision arrives while the tracker handles the fourth step after the window's last
@@ -129,10 +130,17 @@ module csc_pilot (
   end
 
   // pilot sequence
-  // The generator has period 127 and takes two shifts a pilot, so it is back at its seed after
-  // every 127 pilots without a counter.
+  // Between the last pilot of a sequence and the next, the generators reload their seeds in every
+  // cycle, so that seeds written while synced take effect at the next sequence start.
   always_ff @(posedge clk) begin
-    if (!r0_live || !(synced || sync_step)) begin
+    if (!r0_live || !(synced || sync_step))
+      pilot_index <= 7'd0;
+    else if (pilot)
+      pilot_index <= (pilot_index == 7'd126) ? 7'd0 : pilot_index + 7'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!r0_live || !(synced || sync_step) || (pilot_index == 7'd0 && !pilot)) begin
       prbs_x <= cfg_seed_x;
       prbs_y <= cfg_seed_y;
     end else if (pilot) begin

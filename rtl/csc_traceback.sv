@@ -3,7 +3,10 @@
 // cycle of four. Every 64 steps a traceback starts from the best state after the newest step and
 // follows the decisions back over 160 steps, reading one word in each free cycle and walking its
 // four steps in the cycle after the read data is registered. The states of the oldest 64 steps go
-// to one of two flop banks, from which the quadrants are read out in step order.
+// to one of two flop banks, from which the quadrants are read out in step order. Where several
+// states share the best path metric, we start from the one whose path passes the previous
+// traceback's start state at its start step, so that a block continues the path of the block
+// before it. For that, every state carries the state of its path at the previous start step.
 module csc_traceback (
   input  logic                 clk,
   input  logic                 test_mode,
@@ -31,20 +34,22 @@ module csc_traceback (
 
   localparam int BLOCK_READS = 40;
 
-  // Best state by modulo compare, ties to the lowest state.
-  function automatic logic [1:0] best_state(input logic [3:0][11:0] metric);
-    logic [3:0] wins;
+  // States of the best path metric, by modulo compare
+  function automatic logic [3:0] best_states(input logic [3:0][11:0] metric);
     logic [11:0] spread;
-    wins = '1;
+    best_states = '1;
     for (int p = 0; p < 4; p++)
       for (int q = p + 1; q < 4; q++) begin
         spread = metric[q] - metric[p];
         if (spread[11])
-          wins[p] = 1'b0;
-        else
-          wins[q] = 1'b0;
+          best_states[p] = 1'b0;
+        else if (metric[q] != metric[p])
+          best_states[q] = 1'b0;
       end
-    best_state = {wins[3] || wins[2], wins[3] || wins[1]};
+  endfunction
+
+  function automatic logic [1:0] lowest(input logic [3:0] states);
+    lowest = states[0] ? 2'd0 : states[1] ? 2'd1 : states[2] ? 2'd2 : 2'd3;
   endfunction
 
   logic [9:0]                 step;
@@ -67,6 +72,15 @@ module csc_traceback (
   logic                       walk_bank;
   logic [1:0][1:0]            walk_state;
   logic [1:0][4:0][1:0]       trace;
+
+  logic [1:0][3:0][1:0]       origin;
+  logic [1:0][3:0][1:0]       decision;
+  logic                       choose;
+  logic [1:0][3:0]            best;
+  logic [1:0][3:0]            passes;
+  logic [1:0][1:0]            start;
+  logic [1:0][1:0]            last_start;
+  logic                       start_known;
 
   logic [1:0][15:0]           group_write;
   logic [1:0][15:0]           group_clk;
@@ -151,6 +165,50 @@ module csc_traceback (
   assign read_data[0] = surv_rdata_x;
   assign read_data[1] = surv_rdata_y;
 
+  // start state
+  // origin[s] is the state, at the previous start step, of the path that ends in s. The choice is
+  // made in the cycle after the block start, well ahead of the first walk, from the best states
+  // registered at the start.
+  assign decision[0] = dec_x;
+  assign decision[1] = dec_y;
+
+  always_ff @(posedge clk) begin
+    for (int pol = 0; pol < 2; pol++)
+      for (int s = 0; s < 4; s++)
+        origin[pol][s] <= choose ? decision[pol][s] : origin[pol][decision[pol][s]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      best[0] <= best_states(pm_x);
+      best[1] <= best_states(pm_y);
+    end
+  end
+
+  always_comb begin
+    for (int pol = 0; pol < 2; pol++) begin
+      for (int s = 0; s < 4; s++)
+        passes[pol][s] = best[pol][s] && start_known && origin[pol][s] == last_start[pol];
+      start[pol] = lowest(passes[pol] != '0 ? passes[pol] : best[pol]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!dec_live) begin
+      choose <= 1'b0;
+      start_known <= 1'b0;
+    end else begin
+      choose <= block_start;
+      if (choose)
+        start_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose)
+      last_start <= start;
+  end
+
   // walk four steps
   always_ff @(posedge clk) begin
     if (!dec_live) begin
@@ -174,10 +232,14 @@ module csc_traceback (
     if (block_start) begin
       walks_left <= 6'(BLOCK_READS - 1);
       walk_bank <= step[6];
-      walk_state[0] <= best_state(pm_x);
-      walk_state[1] <= best_state(pm_y);
-    end else if (walk) begin
+    end else if (walk)
       walks_left <= walks_left - 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose)
+      walk_state <= start;
+    else if (walk) begin
       walk_state[0] <= trace[0][4];
       walk_state[1] <= trace[1][4];
     end

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Writes tests/cases/NAME.{in,out,reg,cnt}.hex and bist_results.txt from the reference model.
 
+A case with register writes during traffic also gets NAME.live.hex.
+
 Usage: python3 tests/gen_cases.py [NAME ...], with bist_results as the name of the BIST results.
 """
 
@@ -54,9 +56,11 @@ class Engine:
 
     def __init__(self, rng, config, offset=(0, 0), first_pilot=0, pilot_amplitude=96,
                  symbol_noise=4, phase_noise=3, wander=True, fill=1.0, gap_after_pilot=0.0,
-                 junk=False):
+                 junk=False, first_gap=0, walk=(-1, 0, 0, 1)):
         self.rng = rng
         self.pilots = (pilot_table(config.seed_x), pilot_table(config.seed_y))
+        self.reseed_at = None
+        self.new_pilots = None
         self.pilot_amplitude = pilot_amplitude
         self.symbol_noise = symbol_noise
         self.phase_noise = phase_noise
@@ -64,6 +68,8 @@ class Engine:
         self.fill = fill
         self.gap_after_pilot = gap_after_pilot
         self.junk = junk
+        self.first_gap = first_gap
+        self.walk = walk
 
         self.index = 64 * first_pilot
         self.quadrant = list(offset)
@@ -88,14 +94,23 @@ class Engine:
         self.reports = []
 
         self.sent = {}
+        self.count_cycles = []
+
+    def reseed(self, pilot, seed_x, seed_y):
+        """Pilots from new seeds from stream pilot number pilot on, a multiple of 127."""
+        self.reseed_at = pilot
+        self.new_pilots = (pilot_table(seed_x), pilot_table(seed_y))
 
     def transmit(self, index):
         if index in self.fixed:
             return self.fixed[index]
         if index % 64 == 0:
-            pilot = (index // 64) % 127
-            x = self.pilots[0][pilot]
-            y = self.pilots[1][pilot]
+            number = index // 64
+            tables = self.pilots
+            if self.reseed_at is not None and number >= self.reseed_at:
+                tables = self.new_pilots
+            x = tables[0][number % 127]
+            y = tables[1][number % 127]
             amplitude = self.pilot_amplitude
             return (x[0] * amplitude, x[1] * amplitude, y[0] * amplitude, y[1] * amplitude)
         return self.random_data()
@@ -130,6 +145,7 @@ class Engine:
 
         count = self.valid_count
         self.valid_count += 1
+        self.count_cycles.append(cycle)
         corr = self.strays.get(count, 0)
 
         # corrections that the CPR takes out of its estimate
@@ -172,7 +188,7 @@ class Engine:
         phase = 0
         for polarization in (0, 1):
             if self.wander:
-                self.phase_base[polarization] += rng.choice((-1, 0, 0, 1))
+                self.phase_base[polarization] += rng.choice(self.walk)
             noise = rng.randint(-self.phase_noise, self.phase_noise)
             value = (256 * self.quadrant[polarization] + self.phase_base[polarization] + noise) % 1024
             phase |= value << (10 * polarization)
@@ -180,6 +196,8 @@ class Engine:
         sync = int(count >= self.first_sync and (count - self.first_sync) % SYNC_SPACING == 0)
         if pilot_seen and self.gap_after_pilot and rng.random() < self.gap_after_pilot:
             self.gap_left = rng.randint(1, 3)
+        if count == 0 and self.first_gap:
+            self.gap_left = self.first_gap
         return EnginePort(1, sync, corr, tuple(words), phase)
 
     def observe(self, cycle, feedback):
@@ -204,10 +222,22 @@ class Case:
         self.pauses = set()
         self.segments = [[] for _ in range(SLICES)]
         self.notes = []
+        self.live = []
+        self.stopped = set()
+        self.check = None
+        self.plan = {}
 
     def write(self, address, data):
         self.writes.append((address, data))
         CscTop(self.config).write(address, data)
+
+    def write_at(self, line, address, data):
+        """A register write that the bench starts on this line, with every engine idle around it."""
+        self.live.append((line, address, data))
+
+    def stop(self, start, end):
+        """Every engine idle on lines start to end - 1. The streams resume where they stopped."""
+        self.stopped.update(range(start, end))
 
     def engine(self, index, start, end, **options):
         engine = Engine(self.rng, self.config, **options)
@@ -219,7 +249,7 @@ class Case:
         for segments in self.segments:
             port = IDLE_PORT
             for start, end, engine in segments:
-                if start <= cycle < end:
+                if start <= cycle < end and cycle not in self.stopped:
                     port = engine.cycle(cycle)
             ports.append(port)
         return TopInputs(0 if cycle in self.reset_low else 1, 1 if cycle in self.pauses else 0, ports)
@@ -278,22 +308,33 @@ def pack_outputs(results):
 
 # case run and checks
 
+LIVE_BEFORE = 4
+LIVE_AFTER = 36
+
+
 def run(case):
     top = CscTop()
     for address, data in case.writes:
         top.write(address, data)
+    live = sorted(case.live)
 
     in_lines = []
     out_lines = []
     history = []
+    inputs = []
     for cycle in range(case.length):
         line = case.line(cycle)
+        for at, address, data in live:
+            if at == cycle:
+                top.write(address, data)
         results = top.step(line)
         case.observe(cycle, results)
         in_lines.append(pack_inputs(line))
         out_lines.append(pack_outputs(results))
         history.append(results)
+        inputs.append(line)
 
+    check_live_gaps(case, live, inputs)
     counters = [list(counts) for counts in top.counters]
 
     # The bench reads the counters after the last line, so no slip may still be in flight.
@@ -305,6 +346,10 @@ def run(case):
     if top.counters != counters:
         raise RuntimeError(f"{case.name}: counters change after the last line")
 
+    summarize(case, history, counters)
+    if case.check is not None:
+        case.check(case, history, counters)
+
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     base = CASE_DIR / case.name
     (base.with_suffix(".in.hex")).write_text("\n".join(in_lines) + "\n")
@@ -314,13 +359,31 @@ def run(case):
     (base.with_suffix(".reg.hex")).write_text("\n".join(register_lines) + "\n")
     counter_lines = [f"{value:08x}" for counts in counters for value in counts]
     (base.with_suffix(".cnt.hex")).write_text("\n".join(counter_lines) + "\n")
+    if live:
+        live_lines = [f"{at:08x} {address:08x} {data:08x}" for at, address, data in live]
+        live_lines.append("ffffffff ffffffff ffffffff")
+        (base.with_suffix(".live.hex")).write_text("\n".join(live_lines) + "\n")
 
-    summarize(case, history, counters)
+
+def check_live_gaps(case, live, inputs):
+    # The bench starts the AHB write on its line, and the write needs up to about 25 core cycles to
+    # reach the slices, so the model's immediate write matches only with no traffic around it.
+    for at, address, data in live:
+        window = range(at - LIVE_BEFORE, at + LIVE_AFTER)
+        if window.start < 0 or window.stop > len(inputs):
+            raise RuntimeError(f"{case.name}: write {address:03x} on line {at} is too close to the case's ends")
+        for cycle in window:
+            line = inputs[cycle]
+            busy = [index for index, port in enumerate(line.engines) if port.valid]
+            if busy or not line.rst_n or line.pause:
+                raise RuntimeError(f"{case.name}: write {address:03x} on line {at}, but line {cycle} has "
+                                   f"valid engines {busy}, rst_n {line.rst_n}, pause {line.pause}")
 
 
 def summarize(case, history, counters):
     print(f"case {case.name}: {case.length} lines, writes "
-          + (", ".join(f"{a:03x}={d:08x}" for a, d in case.writes) or "none"))
+          + (", ".join(f"{a:03x}={d:08x}" for a, d in case.writes) or "none")
+          + "".join(f", line {line} {a:03x}={d:08x}" for line, a, d in sorted(case.live)))
     valid_lines = [cycle for cycle, results in enumerate(history) if any(r.fec.valid for r in results)]
     if valid_lines:
         print(f"  FEC valid: first line {valid_lines[0]}, last line {valid_lines[-1]}, "
@@ -344,23 +407,207 @@ def symbol_errors(case, history, index):
     """Valid output cycles whose symbols are not the transmitted ones within the noise."""
     errors = []
     for start, end, engine in case.segments[index]:
-        bound = engine.symbol_noise
-        for cycle, sent in engine.sent.items():
-            out_cycle = cycle + FEC_LATENCY
-            if out_cycle >= len(history):
-                continue
-            fec = history[out_cycle][index].fec
-            if not fec.valid:
-                continue
-            for word, tx in zip(fec.syms, sent):
-                received = split_symbol(word)
-                expected = tuple(clip(value) for value in tx)
-                if any(abs(r - t) > bound for r, t in zip(received, expected)):
-                    errors.append(cycle)
-                    break
+        errors += wrong_outputs(engine, history, index)
     if len(errors) > 6:
         return f"{len(errors)} cycles from {errors[0]} to {errors[-1]}"
     return errors
+
+
+def wrong_outputs(engine, history, index):
+    wrong = []
+    bound = engine.symbol_noise
+    for cycle, sent in engine.sent.items():
+        out_cycle = cycle + FEC_LATENCY
+        if out_cycle >= len(history):
+            continue
+        fec = history[out_cycle][index].fec
+        if not fec.valid:
+            continue
+        for word, tx in zip(fec.syms, sent):
+            received = split_symbol(word)
+            expected = tuple(clip(value) for value in tx)
+            if any(abs(r - t) > bound for r, t in zip(received, expected)):
+                wrong.append(cycle)
+                break
+    return wrong
+
+
+# expectations of the newer cases
+
+def missing_outputs(engine, history, index):
+    """CPR cycles of a synced engine whose FEC output is not valid."""
+    return [cycle for cycle in engine.sent
+            if cycle + FEC_LATENCY < len(history) and not history[cycle + FEC_LATENCY][index].fec.valid]
+
+
+def ones(value):
+    return bin(value).count("1")
+
+
+def flag_totals(history):
+    """Slip flag bits, feedback pulse bits and lag flags over every engine."""
+    slips = pulses = lags = 0
+    for results in history:
+        for result in results:
+            slips += ones(result.fec.slip)
+            pulses += ones(result.feedback.fb_slip)
+            lags += result.fec.lag
+    return slips, pulses, lags
+
+
+def counted(counters):
+    return [sum(counts[kind] for counts in counters) for kind in range(3)]
+
+
+def expect(case, figures, problems):
+    print(f"  check {case.name}: {figures}")
+    if problems:
+        raise RuntimeError(f"{case.name}: expectation not met: " + "; ".join(problems))
+
+
+def clean_problems(wrong, missing, slips, pulses, lags, counts):
+    problems = []
+    if wrong:
+        problems.append(f"{wrong} wrong outputs")
+    if missing:
+        problems.append(f"{missing} valid inputs without a valid output")
+    if slips or pulses or lags:
+        problems.append(f"{slips} slip flags, {pulses} feedback pulses, {lags} lag flags without an injected slip")
+    if any(counts):
+        problems.append(f"counted X/Y/lag {counts}")
+    return problems
+
+
+def check_gap_acquire(case, history, counters):
+    first_wrong = later_wrong = missing = 0
+    for index in range(SLICES):
+        for _, _, engine in case.segments[index]:
+            wrong = wrong_outputs(engine, history, index)
+            first = engine.count_cycles[0] in wrong
+            first_wrong += first
+            later_wrong += len(wrong) - first
+            missing += len(missing_outputs(engine, history, index))
+    slips, pulses, lags = flag_totals(history)
+    counts = counted(counters)
+    acquisitions = sum(len(segments) for segments in case.segments)
+    expect(case, f"{acquisitions} acquisitions, wrong outputs {first_wrong} of the sync cycles and "
+                 f"{later_wrong} others, missing outputs {missing}, slip flags {slips}, feedback pulses "
+                 f"{pulses}, lag flags {lags}, counted X/Y/lag {counts}",
+           clean_problems(first_wrong + later_wrong, missing, slips, pulses, lags, counts))
+
+
+def rotations(word, tx):
+    """Quadrant q of each polarization with word = tx * j^q exactly, None where there is none."""
+    received = split_symbol(word)
+    found = []
+    for polarization in (0, 1):
+        pair = received[2 * polarization:2 * polarization + 2]
+        quadrants = [q for q in range(4) if rotate(tx[2 * polarization], tx[2 * polarization + 1], q) == pair]
+        found.append(quadrants[0] if len(quadrants) == 1 else None)
+    return tuple(found)
+
+
+def check_no_pilots(case, history, counters):
+    # Without pilot costs the absolute quadrant is free, so each polarization keeps the rotation
+    # of its first output against the transmitted symbols, and only injected slips are flagged.
+    injected = rotated = broken = missing_flags = false_flags = wrong_steps = 0
+    problems = []
+    for index in range(SLICES):
+        (_, _, engine), = case.segments[index]
+        expected_slips = {}
+        expected_steps = {}
+        for count, plan in engine.slips.items():
+            cycle = engine.count_cycles[count]
+            for polarization, step in plan:
+                injected += 1
+                expected_slips[cycle + FEC_LATENCY] = expected_slips.get(cycle + FEC_LATENCY, 0) | 1 << polarization
+                expected_steps[cycle + FEEDBACK_LATENCY] = (expected_steps.get(cycle + FEEDBACK_LATENCY, 0)
+                                                            | step << (2 * polarization))
+
+        first = None
+        for cycle, sent in engine.sent.items():
+            fec = history[cycle + FEC_LATENCY][index].fec
+            if not fec.valid:
+                continue
+            found = {rotations(word, tx) for word, tx in zip(fec.syms, sent)}
+            if len(found) != 1 or None in next(iter(found)):
+                broken += 1
+                continue
+            found = found.pop()
+            if first is None:
+                first = found
+            rotated += found != first
+
+        slips = {}
+        steps = {}
+        for cycle, results in enumerate(history):
+            if results[index].fec.slip:
+                slips[cycle] = results[index].fec.slip
+            if results[index].feedback.fb_slip:
+                steps[cycle] = results[index].feedback.fb_quad
+        for cycle in set(slips) | set(expected_slips):
+            missing_flags += ones(expected_slips.get(cycle, 0) & ~slips.get(cycle, 0))
+            false_flags += ones(slips.get(cycle, 0) & ~expected_slips.get(cycle, 0))
+        for cycle in set(steps) | set(expected_steps):
+            wrong_steps += steps.get(cycle) != expected_steps.get(cycle)
+
+        x_slips = sum(polarization == 0 for plan in engine.slips.values() for polarization, _ in plan)
+        expected_counts = [x_slips, sum(map(len, engine.slips.values())) - x_slips, 0]
+        if counters[index] != expected_counts:
+            problems.append(f"engine {index} counted {counters[index]}, expected {expected_counts}")
+
+    lags = flag_totals(history)[2]
+    expect(case, f"{injected} slips injected, flags missing {missing_flags}, false flags {false_flags}, "
+                 f"feedback cycles wrong {wrong_steps}, outputs rotated against the engine's first {rotated}, "
+                 f"outputs not a rotation {broken}, lag flags {lags}, counted X/Y/lag {counted(counters)}",
+           problems + [f"{name} {value}" for name, value in (
+               ("missing flags", missing_flags), ("false flags", false_flags), ("wrong feedback cycles", wrong_steps),
+               ("rotated outputs", rotated), ("outputs not a rotation", broken), ("lag flags", lags)) if value])
+
+
+def check_live_seed(case, history, counters):
+    wrong = missing = later = 0
+    for index in range(SLICES):
+        (_, _, engine), = case.segments[index]
+        wrong += len(wrong_outputs(engine, history, index))
+        missing += len(missing_outputs(engine, history, index))
+        restart = engine.count_cycles[SYNC_SPACING]
+        later += sum(1 for cycle in engine.sent if restart <= cycle and cycle + FEC_LATENCY < len(history))
+    slips, pulses, lags = flag_totals(history)
+    counts = counted(counters)
+    expect(case, f"outputs from the new seeds {later}, wrong outputs {wrong}, missing outputs {missing}, "
+                 f"slip flags {slips}, feedback pulses {pulses}, lag flags {lags}, counted X/Y/lag {counts}",
+           clean_problems(wrong, missing, slips, pulses, lags, counts))
+
+
+def check_live_window(case, history, counters):
+    wrong = missing = found = 0
+    problems = []
+    for index in range(SLICES):
+        (_, _, engine), = case.segments[index]
+        wrong += len(wrong_outputs(engine, history, index))
+        missing += len(missing_outputs(engine, history, index))
+
+        # The running window ends at the first pilot after the gap and every second pilot after
+        # that. The lag must be taken at one of the first two window ends that see a moved pilot.
+        last_pilot = case.plan[index]
+        (drop, (lane, _)), = engine.lags.items()
+        moved = (8 * drop + lane) // 64 + 1
+        first_end = moved + (moved - last_pilot - 1) % 2
+        allowed = [engine.count_cycles[8 * pilot] + FEC_LATENCY for pilot in (first_end, first_end + 2)]
+        flags = [cycle for cycle, results in enumerate(history) if results[index].fec.lag]
+        if len(flags) == 1 and flags[0] in allowed:
+            found += 1
+        else:
+            problems.append(f"engine {index} lag flags on lines {flags}, expected one on line {allowed[0]} "
+                            f"or {allowed[1]}")
+        if counters[index][2] != 1:
+            problems.append(f"engine {index} counted {counters[index][2]} lags")
+    slips, pulses, lags = flag_totals(history)
+    counts = counted(counters)
+    expect(case, f"lags found in time {found} of {SLICES}, lag flags {lags}, wrong outputs {wrong}, missing "
+                 f"outputs {missing}, slip flags {slips}, feedback pulses {pulses}, counted X/Y/lag {counts}",
+           problems + clean_problems(wrong, missing, slips, pulses, 0, counts[:2] + [0]))
 
 
 # cases
@@ -679,6 +926,106 @@ def case_lag_edge():
     case.notes.append(f"lag window {window} pilots, threshold {threshold}, windows {', '.join(plan)}")
     return case
 
+def case_gap_acquire():
+    case = Case("gap_acquire", 115, 1760)
+    reset_at = 940
+    rise = reset_at + 20
+    case.reset_low |= set(range(reset_at, rise))
+
+    # Each acquisition is one valid cycle with in_sync, 200 idle cycles and then 250 valid cycles,
+    # so no pilot after the sync step is in the trellis when the sync step's block is traced.
+    placements = []
+    # The first acquisition waits for the bench's configuration accesses, which end before traffic.
+    for number, release in enumerate((RESET_LINES + 100, rise)):
+        for index in range(SLICES):
+            sync_line = release + 6 + (9 * index + 29 * number) % 64
+            offset = (1 + (index + number) % 3, 1 + (index // 3 + index + 2 * number) % 3)
+            case.engine(index, sync_line, sync_line + 451, offset=offset, first_gap=200)
+            placements.append(f"{sync_line} {offset}")
+    case.check = check_gap_acquire
+    case.notes.append(f"rst_n low on lines {reset_at}..{rise - 1}; sync line and offset (X, Y) of engines 0..7 "
+                      f"after each reset: {', '.join(placements)}")
+    return case
+
+
+def case_no_pilots():
+    case = Case("no_pilots", 116, 1780)
+    case.write(REG_LAG, 512 | (4 << 16) | (1 << 24))
+    start = TRAFFIC_START
+    end = TRAFFIC_START + 1160
+
+    # (step, polarization, quadrant step), with steps counted from step 0 of the slice's row
+    plans = [
+        [(400, 0, 1)],
+        [(384, 1, 1), (703, 0, 3)],
+        [(383, 0, 2), (639, 1, 1), (900, 0, 1)],
+        [(447, 1, 3), (800, 1, 1)],
+        [(448, 0, 1), (575, 1, 2), (1000, 0, 3)],
+        [(415, 1, 1), (767, 0, 2)],
+        [(416, 0, 3), (831, 1, 3)],
+        [(512, 0, 1), (512, 1, 3), (961, 1, 2)],
+    ]
+    for index in range(SLICES):
+        engine = case.engine(index, start, end, offset=random_offset(case.rng), symbol_noise=0,
+                             phase_noise=0, walk=(-1, 1))
+        first_step = start - (RESET_LINES + 5 - index // 2)
+        schedule_slips(case, engine, [(step - first_step, polarization, quadrant)
+                                      for step, polarization, quadrant in plans[index]])
+    case.check = check_no_pilots
+    case.notes.append("symbol errors above include each polarization's constant rotation, "
+                      "which is free without pilots")
+    case.notes.append("pilot costs off, every cycle valid, noise-free symbols, phase walking 1 LSB a cycle; "
+                      "slips at steps " + "; ".join(", ".join(f"{s} {'XY'[p]}{q:+d}" for s, p, q in plan)
+                                                    for plan in plans))
+    return case
+
+
+def case_live_seed():
+    case = Case("live_seed", 117, 1930)
+    gap = 1050
+    seeds = (0x3C, 0x19)
+    case.stop(gap, gap + 40)
+    case.write_at(gap + LIVE_BEFORE, REG_SEED, seeds[0] | (seeds[1] << 8))
+    end = gap + 40 + 560
+
+    # Engine e stops leads[e] valid cycles before pilot 127, where the CPR restarts the sequence
+    # from the new seeds.
+    leads = (0, 1, 7, 8, 9, 16, 40, 77)
+    for index in range(SLICES):
+        engine = case.engine(index, gap - SYNC_SPACING + leads[index], end, offset=random_offset(case.rng))
+        engine.reseed(127, *seeds)
+    case.check = check_live_seed
+    case.notes.append(f"engines idle on lines {gap}..{gap + 39}, SEED written on line {gap + LIVE_BEFORE}, "
+                      f"valid cycles to pilot 127 after the gap {leads}")
+    return case
+
+
+def case_live_window():
+    case = Case("live_window", 118, 1500)
+    gap = 300
+    case.stop(gap, gap + 40)
+    case.write_at(gap + LIVE_BEFORE, REG_LAG, 100 | (1 << 16) | (1 << 24) | (1 << 25))
+    end = 1220
+
+    # The gap comes after `running` pilots of the engine's running 16-pilot window and `since`
+    # valid cycles after the last of them. Engine 7 is still in its first window.
+    running = (2, 3, 5, 8, 11, 14, 15, 2)
+    since = (1, 8, 3, 5, 2, 7, 4, 6)
+    drops = []
+    for index in range(SLICES):
+        last_pilot = (16 if index < 7 else 0) + running[index] - 1
+        before = 8 * last_pilot + since[index]
+        engine = case.engine(index, gap - before, end, offset=random_offset(case.rng))
+        drop = before + 100
+        engine.lags[drop] = (1 + (3 * index) % 7, "drop")
+        case.plan[index] = last_pilot
+        drops.append(drop)
+    case.check = check_live_window
+    case.notes.append(f"engines idle on lines {gap}..{gap + 39}, LAG written on line {gap + LIVE_BEFORE}, "
+                      f"pilots in the running window {running}, dropped symbols at valid cycles {drops}")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "slips": case_slips,
@@ -694,6 +1041,10 @@ CASES = {
     "boundary": case_boundary,
     "pilot_ties": case_pilot_ties,
     "lag_edge": case_lag_edge,
+    "gap_acquire": case_gap_acquire,
+    "no_pilots": case_no_pilots,
+    "live_seed": case_live_seed,
+    "live_window": case_live_window,
 }
 
 
