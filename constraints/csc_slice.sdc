@@ -25,16 +25,10 @@ set scan_level [expr {$mode eq "shift" ? 1 : 0}]
 set_case_analysis $scan_level [get_ports scan_en]
 set_case_analysis $scan_level [get_ports test_mode]
 
-# The SRAM collars are switched by collar_sel in u_bist, the slice's registered copy of bist_enable. It is held
-# at 0 in func and at 1 in bist, so each mode times only its own inputs to the macros. The flop keeps the RTL
-# polarity, so a QN output carries the complement. Shift leaves it free.
-if {$mode ne "shift"} {
-    set collar_level [expr {$mode eq "bist" ? 1 : 0}]
-    set collar_flops [get_cells -hierarchical {*collar_sel$_*}]
-    foreach pin [get_pins -of_objects $collar_flops -filter "direction == output"] {
-        set_case_analysis [expr {[get_name $pin] eq "QN" ? !$collar_level : $collar_level}] $pin
-    }
-}
+# The SRAM collars are switched by collar_sel in u_bist, the slice's registered copy of bist_enable. It switches
+# at speed at the start and the end of each BIST run, one cycle before the macros take the collar's or the
+# function's first command, so it is left free in every mode: its paths to the macro pins are timed at the core
+# clock, with the SRAM reserve below, in func and bist.
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -30,18 +30,8 @@ set scan_level [expr {$mode eq "shift" ? 1 : 0}]
 set_case_analysis $scan_level [get_ports scan_en]
 set_case_analysis $scan_level [get_ports test_mode]
 
-# The SRAM collars inside the slices are switched by each slice's collar_sel flop, held at 0 in func and at 1 in
-# bist. These flops are in view only when the slices' netlists are timed with the top. A hardened slice carries
-# the collars inside its own views, which its own constraints set per mode. A QN output carries the complement.
-if {$mode ne "shift"} {
-    set collar_level [expr {$mode eq "bist" ? 1 : 0}]
-    set collar_flops [get_cells -quiet -hierarchical {*collar_sel$_*}]
-    if {[llength $collar_flops]} {
-        foreach pin [get_pins -of_objects $collar_flops -filter "direction == output"] {
-            set_case_analysis [expr {[get_name $pin] eq "QN" ? !$collar_level : $collar_level}] $pin
-        }
-    }
-}
+# The SRAM collars inside the slices are switched by each slice's collar_sel flop, which is left free in every
+# mode, as the slice's own constraints leave it: its paths to the macro pins are timed at the core clock.
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

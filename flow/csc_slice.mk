@@ -8,10 +8,13 @@ export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
 # floorplan
-# The height follows the column of eight 21.6 um buffer SRAMs, the width the cell area.
+# The height follows the column of eight 21.6 um buffer SRAMs. The width is held at the outline of the
+# RTL freeze, which the cell area at 54% utilization gave, so that the slice keeps its place and pins in
+# the top. The floorplan check holds the utilization to 54 +- 2%.
 export CORE_UTILIZATION = 54
 export CORE_UTILIZATION_TOLERANCE = 2
 export CORE_HEIGHT = 180
+export CORE_WIDTH = 68.148
 export PLACE_GROWTH = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

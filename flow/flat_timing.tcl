@@ -64,8 +64,7 @@ if {$clocks eq "propagated"} {
 }
 unset ::SIGNOFF_MODE
 
-# Collar select case analysis
-# The top's constraints look the collar flops up quietly, so a flattening that hides them is caught here.
+# Every slice's netlist is in view: one collar select flop in each, so a flattening that hides them is caught here.
 set collar_flops [get_cells -quiet -hierarchical {*collar_sel$_*}]
 if {$mode ne "shift" && [llength $collar_flops] != [llength $slice_instances]} {
   error "found [llength $collar_flops] collar select flops, expected one in each of the [llength $slice_instances] slices"

@@ -148,13 +148,15 @@ def slice_plan(inventory, plan):
     core_area = (placed + macro_area) / (setting("CORE_UTILIZATION") / 100)
     height = snap_up(setting("CORE_HEIGHT"), row)
     width = snap_up(core_area / height, site)
+    if "CORE_WIDTH" in os.environ:
+        width = snap(setting("CORE_WIDTH"), site)
     lane_width = max(m["width"] for m in lanes.values())
     lane_height = lanes[0]["height"]
     survivor_width = sum(m["width"] for m in survivors.values()) + setting("SURVIVOR_GAP")
     if width < lane_width + survivor_width + 4 * halo_x:
         sys.exit(f"floorplan: width {width:.2f} um leaves no room beside the SRAMs")
     print(f"floorplan: placed cells {placed:.0f} um2 (with growth), macros {macro_area:.0f} um2, "
-          f"core {width:.3f} x {height:.3f} um")
+          f"core {width:.3f} x {height:.3f} um, {100 * (placed + macro_area) / (width * height):.1f}% used")
     plan.floorplan(width, height)
 
     # SRAMs, mirrored so that their pins on the west edge of the master face the spine

@@ -31,10 +31,27 @@ foreach mode {func bist} {
     }
     dict set held $option [get_property $path slack]
   }
+
+  # The collar select switches at the start and the end of each BIST run, so its paths to the macros keep
+  # the reserve too.
+  set collar_flops [get_cells -hierarchical {*collar_sel$_*}]
+  if {![llength $collar_flops]} {
+    error "no collar select flop in the netlist"
+  }
+  set path [lindex [find_timing_paths -from $collar_flops -to $srams -path_delay max -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "no timed path from the collar select to the SRAMs in $mode"
+  }
+  dict set held -collar [get_property $path slack]
+
   unset_path_exceptions -setup -to $srams
   unset_path_exceptions -setup -from $srams
-  foreach {option direction} {-to into -from out_of} {
-    set path [worst_path $option $srams]
+  foreach {option direction} {-to into -from out_of -collar collar} {
+    if {$option eq "-collar"} {
+      set path [lindex [find_timing_paths -from $collar_flops -to $srams -path_delay max -sort_by_slack] 0]
+    } else {
+      set path [worst_path $option $srams]
+    }
     set real [get_property $path slack]
     set verdict [expr {$real >= $reserve ? "holds" : "SHORT"}]
     lappend lines [format "%-5s %-6s %6.1f ps against the clock, %6.1f ps with the reserve, %s %.0f ps, %s to %s" \
