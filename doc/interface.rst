@@ -381,7 +381,9 @@ bits are 0, and when the step's feedback is not a slip its ``cpr_fb_slip``
 and ``cpr_fb_quad`` bits are 0. ``fec_slip`` marks the first output cycle
 with the new quadrant.
 
-``cpr_valid`` may be low in any pattern of cycles. Pilots are counted over
+``cpr_valid`` may be low in any pattern of cycles. ``cpr_sym`` must be 0 in
+a cycle with ``cpr_valid`` low, because the lag metrics read the
+neighbouring cycles, valid or not. Pilots are counted over
 valid cycles, every 8th valid cycle from the one marked by ``cpr_sync``. The
 CPR must raise ``cpr_sync`` at the start of every pilot sequence (every 127
 pilots, 1,016 valid cycles). The slice uses it only until it is synced.
@@ -414,12 +416,12 @@ least 16. Then:
    * - first CPR cycle taken as step 0 by an engine in row r
      - R+5−r
    * - first slice output counted by the slip counters
-     - slice output of cycle R+2, counted in R+3
+     - slice output of cycle R+1, counted in R+3
    * - earliest ``fec_valid``, engine in row r
      - R+268−r
 
 CPR inputs of earlier cycles are dropped. Both clocks must run while either
-reset is low.
+reset is low. ``hclk`` may stop between accesses while both resets are high.
 
 ``hresetn`` is low in hclk cycles up to H−1 and high from hclk cycle H. It
 is asserted asynchronously, so a low pulse of one hclk cycle is enough.
@@ -445,7 +447,8 @@ Register map
 ============
 
 The slave accepts word accesses only (``ahb_hsize`` 2, address aligned). Any
-other size, or a misaligned address, ends with a two-cycle ERROR response.
+other size, or a misaligned address, ends with a two-cycle ERROR response and
+has no effect.
 Unmapped addresses answer OKAY, read 0 and ignore writes. Writes to a
 read-only register are ignored with OKAY. Field bits not listed read 0.
 
@@ -549,10 +552,10 @@ old and half new.
 
    * - register access figure
      - value
-   * - wait states of a register access with both domains idle
-     - 5 to 7, by clock phase (unit bench of the slave, before the register bank's fetch step added one core cycle)
+   * - wait states of a register access with both domains idle, at 1.0 ns and 2.5 ns
+     - 6 at every phase of ``hclk`` against ``clk`` (run ahb-wait-1, ``make ahb-waits``)
    * - hclk cycles from ``rst_n`` falling until a waiting access is ended with ERROR
-     - the flag reaches the slave at the second hclk edge after ``rst_n`` falls (same unit bench)
+     - the flag reaches the slave at the second hclk edge after ``rst_n`` falls (unit bench of the slave)
    * - hclk cycles after ``rst_n`` rises until an access completes normally
      - 4 at the bench's clock phase; the bench checks ERROR in the first cycle and OKAY from 24 cycles on
 
@@ -579,7 +582,8 @@ Only the slave is reset (``ahb_hreadyout`` 1, ``ahb_hresp`` OKAY). Traffic,
 configuration, counters and BIST go on. A request already raised to the core
 is held until its acknowledge, so a write raised before the reset completes
 in the core, and the data of a raised read is dropped. A new access after the
-reset waits in wait states until that request is done.
+reset waits in wait states until that request is done. A write whose data
+phase ``hresetn`` cuts may or may not take effect, never partly.
 
 Both resets
 -----------
@@ -602,7 +606,7 @@ AHB reset windows
      - not accepted (the slave is in reset), and the fabric must not issue it
    * - from hclk cycle H+2 after ``hresetn`` rises
      - accepted
-   * - ended before the core-reset flag reaches the slave after ``rst_n`` falls
+   * - OKAY cycle beginning at or before the hclk edge at which the core-reset flag reaches the slave
      - OKAY is possible, a write is then undone by the reset
    * - waiting or new while ``rst_n`` is low, after the flag has reached the slave
      - ERROR
@@ -614,7 +618,10 @@ AHB reset windows
      - normal completion
 
 Here H is the first hclk cycle with ``hresetn`` high and U the first hclk
-cycle that begins after ``rst_n`` rises. While the core is unavailable every
+cycle that begins after ``rst_n`` rises. An access whose OKAY cycle begins
+at or before the hclk edge at which the flag reaches the slave can end OKAY,
+a write then being undone by the reset. One still waiting after that edge
+gets its first ERROR cycle from the next edge. While the core is unavailable every
 access ends with ERROR, ``ID`` and unmapped addresses included.
 
 
@@ -656,10 +663,17 @@ Requests that meet
        again from its next ``cpr_sync`` after it. Configuration and counters
        are kept.
    * - configuration write during traffic
-     - completes normally, and every slice takes the new value in the same
-       core cycle. The outputs that follow until the slices next restart are
+     - completes normally, and every slice takes the new value at the same
+       CPR step. The outputs that follow until the slices next restart are
        not specified, because the stages take the change at different
        steps. Configuration is meant to be written with no valid traffic.
+   * - configuration written while the slices are synced and no valid
+       traffic flows
+     - takes effect from the next step, except the lag threshold, which a
+       window takes at its first pilot, a new window length, which ends the
+       running window at the first pilot whose count reaches it, and the
+       seeds, which the generators take at the next sequence start (every
+       127 pilots from sync)
    * - ``cpr_corr`` on a step with no CPR change
      - the step is forced to the nearest quadrant step, 0 for a clean step,
        and nothing is flagged

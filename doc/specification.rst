@@ -79,6 +79,8 @@ Slice
 Every slice cycle is one trellis step, valid or not, so the pipeline never
 stalls and its latency is fixed. Step 0 is the first slice cycle after reset
 (or after a BIST run) whose inputs are captured with the slice live. The
+cycle of step 0 after a BIST run is free, and each engine acquires again
+from its next ``cpr_sync``. The
 inputs ``in_sync``, ``in_corr`` and ``in_phase`` matter only when
 ``in_valid`` is 1.
 
