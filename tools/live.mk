@@ -36,3 +36,20 @@ live-bench:
 		fi; \
 	done; \
 	exit $$status
+
+# Wait states of register accesses at the ports, over the phase of hclk against clk. With 1.0 and 2.5 ns
+# the hclk edges meet clk at offset and offset + 0.5 ns, so offsets of 0 to 0.45 ns cover every phase at 50 ps.
+WAIT_OFFSETS ?= 0.00 0.05 0.10 0.15 0.20 0.25 0.30 0.35 0.40 0.45
+WAIT_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --top csc_ahb_wait_tb --timescale 1ns/1ps \
+	-v $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(LIVE_RTL_FILES) sim/fakeram7_128x64.sv sim/fakeram7_256x32.sv \
+	tests/ahb_wait_tb.sv
+
+.PHONY: ahb-waits
+ahb-waits:
+	mkdir -p $(LIVE_DIR)
+	@for offset in $(WAIT_OFFSETS); do \
+		log=$(LIVE_DIR)/ahb_wait_$$offset.log; \
+		$(WAIT_RUN) +hclk_offset_ns=$$offset > $$log 2>&1 && grep -q "^PASS: " $$log \
+			|| { tail -n 12 $$log; echo "FAIL: ahb-waits at offset $$offset ns"; exit 1; }; \
+		grep "^hclk offset" $$log; \
+	done
