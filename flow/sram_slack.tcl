@@ -11,6 +11,7 @@ read_spef $::env(SRAM_SLACK_SPEF)
 # with those exceptions reset, against the clock itself, and must be at least the reserve.
 set reserve $::env(SRAM_RESERVE)
 set lines {}
+set collar_paths ""
 proc worst_path {option objects} {
   return [lindex [find_timing_paths $option $objects -path_delay max -sort_by_slack] 0]
 }
@@ -44,6 +45,11 @@ foreach mode {func bist} {
   }
   dict set held -collar [get_property $path slack]
 
+  with_output_to_variable collar_report {
+    report_checks -from $collar_flops -to $srams -path_delay max -format full_clock_expanded -digits 1
+  }
+  append collar_paths "mode $mode, with the reserve\n$collar_report\n"
+
   unset_path_exceptions -setup -to $srams
   unset_path_exceptions -setup -from $srams
   foreach {option direction} {-to into -from out_of -collar collar} {
@@ -60,6 +66,9 @@ foreach mode {func bist} {
   }
 }
 puts [join $lines \n]
+set report [open $::env(RESULTS_DIR)/sram_collar_paths.rpt w]
+puts $report $collar_paths
+close $report
 set report [open $::env(RESULTS_DIR)/sram_slack.txt w]
 puts $report [join $lines \n]
 close $report
