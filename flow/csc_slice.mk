@@ -15,7 +15,9 @@ export CORE_UTILIZATION = 54
 export CORE_UTILIZATION_TOLERANCE = 2
 export CORE_HEIGHT = 180
 export CORE_WIDTH = 68.148
-export PLACE_GROWTH = 10
+# Cell area grows from detailed placement to the routed layout by the tree and repair: 5.7% in release
+# 1.1's slice (2,878 to 3,043 um2) and 6.2% in release 1.3's (2,939 to 3,121 um2).
+export PLACE_GROWTH = 7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4 M6
