@@ -65,8 +65,10 @@ export SCAN_CHAIN_PLAN = clk 15 hclk 1
 export SCAN_PORT_FIRST = 48
 export SCAN_CHAIN_MAX = 1000
 # The hclk chain ends on the slave's state register, which the fabric reset sets, so that its scan_out is
-# known after reset; the clk chains end on registers that are zero while no word is valid.
-export SCAN_CHAIN_ENDS = hclk {^u_ahb\.state}
+# known after reset. The clk chains end on port and spine registers, which are zero while no word is valid:
+# left to the stitching, chains ended on unreset registers of the register bank, and scan_out was unknown
+# after reset in the four-state check.
+export SCAN_CHAIN_ENDS = hclk {^u_ahb\.state} clk {^(u_south\.capture|g_row.*\.(cpr_stage|result_stage)|u_north\.fec_sym)\M}
 
 # spare groups: a grid of 24 by 36 um over the spine and strips (three columns in the spine), 18 um beside the
 # register bank, the AHB slave, the BIST controller and the strips' port registers
@@ -134,9 +136,6 @@ ifeq ($(GRADE),1100mhz)
 export SOUTH_PORT_PATTERN = (rst_n|cpr_.*)
 export EAST_CLOCK_PORT_PATTERN = clk
 export CLOCK_PIN_CHANNEL = 1
-# With the new pin the stitching ended chain 58 on a BIST log entry, which no reset clears, so scan_out[58] was
-# unknown after reset in the four-state check. The clk chains end on port and spine registers, as release 1.1's did.
-export SCAN_CHAIN_ENDS = hclk {^u_ahb\.state} clk {^(u_south\.capture|g_row.*\.(cpr_stage|result_stage)|u_north\.fec_sym)\M}
 # The routed top's last hold misses are mended by buffers on the routed database (flow/hold_eco.tcl).
 export FINAL_SOURCE = 9_hold
 export HOLD_ECO_MARGIN = 10
