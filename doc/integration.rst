@@ -11,22 +11,105 @@ FEC output registers. These notes give what a chip team needs to place, connect,
 The function and the register map are given in *Cycle-slip corrector: specification* and
 *Cycle-slip corrector: interface*.
 
-Every figure below names the run or report it comes from. Section *Release 1.1* gives the figures of the 1.1
-base and of release 1.1; the other sections give release 1.0's, as history, which were those of the layout
-that the flow of commit 91f0607 built in run top-route-10. Its slice is the layout first built in top-route-8, with the
-SRAM reserve held in bist mode, and top-route-10 left it unchanged. The layout was judged by the whole
-sign-off runs slice-signoff-7 and top-signoff-7, by the power and levels checks of top-signoff-7b, by flat
-timing run routed_10 and by our gate-level runs on the same routed netlists (runs record *CPR input window*).
-The sign-off reports list the routed DEFs they judged by SHA-256 (``852f12aba0f7fb72...`` for the slice,
-``7f732eb327127927...`` for the top), and the generated pin tables carry the same digests. The release run
-(release-1.0, runs record *Release 1.0*) rebuilt the same files from a clean clone of commit 91f0607,
-repeated every figure here, and gives the top's IR drop with the slices' power counted.
+Every figure below names the run or report it comes from. Section *Release 1.3* gives the figures of the
+release that is handed off now, and what changed for the chip team against release 1.1. The other sections
+give release 1.0's figures, as history, where *Release 1.3* or *Release 1.1* gives a newer one. Release 1.0's
+were those of the layout that the flow of commit 91f0607 built in run top-route-10, judged by the whole
+sign-off runs slice-signoff-7 and top-signoff-7, by flat timing run routed_10 and by our gate-level runs on
+the same routed netlists (runs record *CPR input window*), and repeated from a clean clone by release-1.0.
+
+
+Release 1.3
+===========
+
+Release 1.3 is both levels laid out anew from RTL that carries release 1.1's function (``BIST_STATUS[3]``,
+``log_overflow``) and four mends of the slice's datapath (*Cycle-slip corrector: specification*, sections
+*Pilot tracking*, *Lag slips*, *Branch metrics*, *Traceback* and *Acquisition*). The collar select of each
+slice's SRAM BIST is now timed at the core clock, and ``ID`` reads 0x4353_4303. The runs record *Release
+1.3* gives every run behind the figures here.
+
+What the chip team sees against release 1.1:
+
+- The outline, the layers, the supply grid, the bumps and every pin of both levels are unchanged: the slice
+  is 68.148 x 180.090 um and the top 214.272 x 802.710 um, and the pin tables below differ from release
+  1.1's only in the digest of the DEF they were read from.
+- ``ID`` reads 0x4353_4303 (revision 0x03), so software can tell this layout from release 1.1 (0x02).
+- Configuration written while the slices are synced and no traffic flows now takes effect as the interface
+  specification's section *Requests that meet* says, the seeds and a shorter lag window included. The
+  CPR must drive ``cpr_sym`` to 0 in cycles with ``cpr_valid`` low.
+- The views, netlists and parasitics are new, and the spare cells stand in new places
+  (``doc/spares_csc_slice.csv``, ``doc/spares_csc_top.csv``). The top's ``clk`` scan chains now end on the
+  strips' and spine's port registers, and every chain is as long as before within a few flops.
+- The release carries no metal change. Its spare cells and revision ties are held for one, as release 1.1's
+  were (section *Release 1.1*).
+
+Figures of release 1.3 (sign-off runs slice-signoff-r13 and top-signoff-r13, our own checks on them;
+repeated from a clean clone by release-1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1 (release-1.1b)
+     - release 1.3
+   * - slice setup / hold in sign-off, every mode
+     - +46.5 / +6.5 ps
+     - +35.1 / +11.3 ps
+   * - top setup / hold in sign-off, every mode (slices by their views)
+     - +33.1 / +14.0 ps (base), +29.1 / +13.9 ps (release)
+     - +29.1 / +15.2 ps
+   * - every ``cpr_`` and ``fec_`` port path, sign-off timer (``port-slack``)
+     - setup 33.1 ps at SS, hold 13.9 ps at FF
+     - setup 29.1 ps, hold 16.8 ps
+   * - the same in flat timing
+     - setup 33.6 ps, hold 13.0 ps
+     - setup 33.1 ps, hold 13.8 ps
+   * - every path in flat timing
+     - +18.4 / +10.0 ps
+     - +33.1 / +11.3 ps
+   * - strips' port registers against the block's mean ``clk`` arrival, flat
+     - SS −13.6 to +3.3 ps, FF −4.4 to +4.9 ps
+     - SS −11.6 to +10.1 ps, FF −4.4 to +11.4 ps
+   * - mean ``clk`` arrival at the top's registers, SS / FF
+     - 521.1 / 330.4 ps
+     - 508.4 / 329.0 ps
+   * - slice clock latency and skew at SS
+     - 179.7 ps and 11.9 ps
+     - 176.6 ps and 14.5 ps
+   * - worst SRAM pin path against the clock at SS, into / out of the macros
+     - 401.4 (func), 323.1 (bist) / 671.1 ps
+     - 301.0 / 672.5 ps in func and bist
+   * - collar select to the macro pins, SS, func and bist
+     - not timed
+     - 321.7 ps (271.7 ps with the 50 ps reserve counted out)
+   * - power on the workload at TT, top / each slice
+     - 379.96 / 39.31 mW
+     - 380.70 / 39.44 mW
+   * - static IR drop, slice / top
+     - 0.37% / 1.60%
+     - 0.44% / 1.51%
+   * - placed cells, slice / top
+     - 19,575 / 74,839
+     - 20,394 / 74,890
+   * - utilization, slice / top (sign-off)
+     - 54.6% / 63.0%
+     - 55.3% / 63.0%
+   * - SLVT share, slice / top
+     - 2.8% / 10.3%
+     - 1.5% / 6.2%
+
+The collar select of each slice switches at the start and the end of every BIST run, one cycle before the
+macros take the collar's or the function's first command. The constraints hold it by no case analysis, so
+the slice's func and bist modes time its paths to the macro pins, with the SRAM reserve. The top's views of
+the slice carry those paths inside it.
 
 
 Release 1.1
 ===========
 
-Release 1.1 is the 1.1 base with a metal change on its top. The base is both levels laid out anew with spare
+This section describes release 1.1, whose function release 1.3 now carries in its RTL. Release 1.1 is the
+1.1 base with a metal change on its top. The base is both levels laid out anew with spare
 cells and with the revision field of ``ID`` in tie cells of its own (the slice of base-route-2 and the top of
 base-route-5). The change steps the revision to 0x02 and adds ``BIST_STATUS[3]``,
 ``log_overflow`` (*Cycle-slip corrector: interface*, section *Register map*). The release is the base's slice
@@ -883,28 +966,22 @@ These figures are estimates or rest on checks that were not made in full:
   reference register than the sign-off command; the sign-off figures were 23.9 / 13.9 ps. ``port-slack`` now
   runs in OpenROAD and agrees with sign-off (runs record *Release 1.1*).
 
-The open items of the design are these (*Skalica-CSC*, section *What is open*):
+The open items of release 1.3 are these (*Skalica-CSC*, section *What is open*):
 
-- Release 1.1 is not signed off: in its release runs (release-1.1 and release-1.1b) the sign-off command's
-  goal ``cells_added`` read 1 on the ECO'd top, where no cell was added, so ``make signoff`` exits 2. The
-  row is open in ``signoff/pending`` as a fault of the command, and ``eco-cells`` stands in (0 cells added,
-  removed, moved, resized or swapped of 356,664). Every other check and every own script passes, flat
-  timing included: the CPR inputs' hold reads 13.1 ps on the base and 13.0 ps on the release, where release
-  1.0 read 6.9 ps.
-- One mutant survives that no test can see at the specified clocks (runs record *Mutants*), mutant 18 on
-  the armed synchronizer's first stage, in the base's draw and the ECO's.
-- The slice's own hold margin is +6.5 ps (release 1.0: +9.8 ps), on a slice input against the slice's mean
-  arrival reference; flat timing reads every hold path at +10.0 ps or more.
-- The ECO's route leaves 8 places where a new wire stands inside a clock net's doubled spacing (DRT-9801).
-  Each is tabled in section *Release 1.1: new wires inside a clock net's spacing*. None couples
-  functional-mode switching into ``clk``; no crosstalk analysis was run.
+- One mutant of the top's draw survives that no test can see at the specified clocks, mutant 18 on the
+  armed synchronizer's first stage (runs record *Mutants*), and one of the slice's draw, mutant 23 on the
+  traceback's ``start_known``, which no two-state output can show and our four-state reset check catches
+  (runs record *Release 1.3*).
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
-  corner. The collar paths inside the slices are timed in bist mode by the slice's own sign-off and by
-  flat timing, which met every mode (release-1.1b).
+  corner. The collar paths inside the slices are timed in func and bist by the slice's own sign-off, and
+  flat timing met every mode.
 - The SRAM timing and power rest on the kit's typical-only fakeram views and abstracts, and the fakeram
   cells are empty in the GDS (section *SRAMs*). The power and the IR drops are therefore estimates.
-- The top's DRC judges a draw of 357 of the die's 1,782 windows in each sign-off run (the same draw in
-  release-1.1 and release-1.1b); the rest of the release's top has not been run.
+- The top's DRC judges a draw of 357 of the die's 1,782 windows in each sign-off run, and the slice's 36 of
+  133; the rest has not been run on this layout.
+- Release 1.1 is not signed off: the sign-off command's goal ``cells_added`` read 1 on its ECO'd top where
+  no cell was added, which stays open in ``signoff/pending`` as a fault of the command (tried again as
+  eco-retry-2 with the same result). Release 1.3 has no metal change, so that goal does not apply to it.
 
 Pin tables
 ==========

@@ -879,3 +879,163 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - n/a
      - CI PASS in 1,804 s
      - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - case-gen-1
+     - both
+     - model cases: four new cases checked on the model before and after its mends
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - checks fail before the mends (16 wrong sync outputs and 32 false flags; 18 false flags; no lag found), pass after; the 14 earlier cases byte-identical
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - bench-before-1
+     - top
+     - bench check on the RTL before the mends
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gap_acquire 64 mismatches and 16 counters, no_pilots 8,476 mismatches; other runs pass
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - live-before-1
+     - top
+     - live-write bench before and after the mends
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - before: live_seed 4,607, live_window 6,143, gap_acquire 80, no_pilots 8,423 mismatches; after: all pass
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - mut23
+     - slice
+     - four-state reset check on slice mutant 23
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fails (756 of 5,001 checks); the RTL passes
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - trial-slice-1
+     - slice
+     - GDS, RTL before the mends, collar select free
+     - +30.1 (flow)
+     - 0
+     - +8.7 (flow)
+     - n/a
+     - clean
+     - width 68.148 um
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - r13-route-1
+     - slice
+     - detailed route failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DRT-0073 on 5 M6 pins
+     - width 69.336 um (54%)
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - r13-route-2
+     - slice
+     - detailed route failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 M6 spacing faults to VDD
+     - width 68.796 um
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - r13-route-3
+     - both
+     - GDS
+     - slice +26.6, top +33.0 (flow)
+     - 0
+     - +11.4, +15.3 (flow)
+     - n/a
+     - clean
+     - slice held at 68.148 um; four-state check of the top failed on three chain ends
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - r13-route-4
+     - top
+     - GDS, clk chains end on port registers
+     - +33.0 (flow)
+     - 0
+     - +15.9 (flow)
+     - n/a
+     - clean
+     - four-state check passes
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - slice-signoff-r13
+     - slice
+     - SIGNOFF PASS, 28 checks, --record
+     - +35.1
+     - 0
+     - +11.3
+     - n/a
+     - 36 of 133 windows
+     - 39.44 mW, IR 0.44%, 55.3% used
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - top-signoff-r13
+     - top
+     - SIGNOFF PASS, 29 checks, --record
+     - +29.1
+     - 0
+     - +15.2
+     - n/a
+     - 357 of 1,782 windows
+     - 380.70 mW, IR 1.51%
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - flat-r13
+     - both
+     - flat timing on the sign-off extraction
+     - +33.1
+     - 0
+     - +11.3
+     - n/a
+     - n/a
+     - ports 33.1 / 13.8 ps; port registers −11.6 to +10.1 ps (SS)
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - eco-retry-2
+     - top
+     - release 1.1 rebuilt from 0289e40; frozen and goals of its ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cells_added 1 (open), frozen 6 of 6
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - ahb-wait-1
+     - top
+     - wait states over 39 phases of hclk
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 in every access
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - release-1.3
+     - both
+     - clean clone of fec900e: make signoff and make handoff, empty HOME
+     - slice +35.1, top +29.1
+     - 0
+     - +11.3, +15.2
+     - n/a
+     - windows as above
+     - both SIGNOFF PASS in the release form, every own script passed, exit 0; layouts byte for byte as the working tree
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - ci9
+     - both
+     - clean clone of fec900e, .ci/run with an empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - CI PASS in 996 s
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
