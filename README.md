@@ -14,11 +14,14 @@ The routed slice (eight delay-buffer SRAMs on the west edge, the two survivor SR
 the spine-facing east edge) and the routed top (eight slices around the spine, the CPR strip at the south
 edge and the FEC strip at the north edge), both of release 1.3.
 
-**Status.** Release 1.3 is both levels laid out anew from RTL that carries release 1.1's function
-(`BIST_STATUS[3]`, `log_overflow`) and four mends of the slice's datapath, with the collar select of the SRAM
-BIST timed at speed, and with the revision of `ID` stepped to 0x03. It keeps release 1.1's outline and pins at
-both levels. Its release run (release-1.3, runs record *Release 1.3*) rebuilt both levels from a clean
-clone; the sign-off command in its release form gave SIGNOFF PASS on the slice (29 checks) and the top (30 checks), every one of our own scripts passed, and `make signoff` exited 0, so release 1.3 is signed off. The rebuilt layouts, views and netlists are byte for byte those of the working tree, and `make handoff` wrote and read back every view of both levels.
+**Status.** Release 1.3 is commit fec900e: both levels laid out anew from RTL that carries release 1.1's
+function (`BIST_STATUS[3]`, `log_overflow`) and four mends of the slice's datapath, with the collar select of
+the SRAM BIST timed at speed, and with the revision of `ID` stepped to 0x03. It keeps release 1.1's outline and
+pins at both levels. Its release run (release-1.3, runs record *Release 1.3*) rebuilt both levels from a clean
+clone; the sign-off command in its release form gave SIGNOFF PASS on the slice (29 checks) and the top (30
+checks), every one of our own scripts passed, and `make signoff` exited 0, so release 1.3 is signed off. The
+rebuilt layouts, views and netlists are byte for byte those of the working tree, and `make handoff` wrote and
+read back every view of both levels.
 
 Earlier releases: release 1.0 is commit 91f0607, release 1.1 is commit 0289e40 (the 1.1 base with a metal change
 on its top; not signed off, see *What is open*), and the 1.1 GHz speed grade of release 1.1 (release 1.2) is
