@@ -259,8 +259,10 @@ the decoded quadrants ŝ(n) of block b.
 The start state ŝ(e) is a state with the smallest path metric after step e
 (modulo compare). Where several states share it, we take the lowest of them
 whose path passes the previous block's start state at that block's start
-step e − 64. If none does, and for block 0 after reset or BIST, we take the
-lowest of them. Such ties come wherever the branch metrics give every state
+step e − 64. If none does, and for the first traceback after reset or BIST,
+we take the lowest of them. Tracebacks start at every step 64b+159 from
+b = −2, that is from step 31, and those before block 0 decode no step. Such
+ties come wherever the branch metrics give every state
 the same cost, as with pilot costs off or over a long run of invalid steps.
 There every state's path is a rotation of every other's, and the rule keeps
 each block on the path of the block before it, so the decoded quadrant
@@ -273,9 +275,11 @@ The decisions of one step (dec(n, 3) to dec(n, 0), 8 bits) are packed four
 steps to a 32-bit word of the polarization's ``fakeram7_256x32``, so the
 macro holds 1,024 steps. A word is written in one cycle of four, which leaves
 48 free slots in every 64 cycles. A block needs (T + D) / 4 = 40 reads, each
-walked four steps in one cycle after its read register. The first 16 reads
-(64 steps, back to step e − 64) are walked from all four states at once, and
-the walk then goes on from the chosen start state alone. As an estimate, with
+walked four steps in one cycle after its read register. The walk follows the
+chosen start state alone. To choose it, each state carries the state of its
+path at the previous start step, updated at every step from that step's
+decisions, and the start state is chosen in the cycle after the start step.
+As an estimate, with
 about 7 cycles from the input register to the decision of a step, block b's
 traceback starts near cycle 64b+167, its 40 reads end by about 64b+221, and
 step 64b leaves the buffer at 64b+257, some 36 cycles later. The next
