@@ -216,14 +216,16 @@ metric bm(p, s) is:
 
 - on an invalid step: 0 for k = 0 and 1,023 otherwise;
 - on the first valid step after reset or BIST, which only loads φ(prev):
-  C(s) for k = 0 and 1,023 otherwise (C(s) as below, so the sync step keeps
-  the cost of pilot 0 when it is the first valid step);
-- on a valid step with ``in_corr`` set for this polarization: 0 for k = k*
-  and 1,023 otherwise, where k* is the k with the smallest d(k), ties to the
-  lowest k;
+  C(s) for k = 0 and 1,023 otherwise;
+- on a valid step with ``in_corr`` set for this polarization: C(s) for
+  k = k* and 1,023 otherwise, where k* is the k with the smallest d(k), ties
+  to the lowest k;
 - on every other valid step: min(1,023, d(k) + pen(k) + C(s)), where C(s) is
   the pilot cost c(s) on a pilot step with ``cfg_pilot_enable`` set, and 0
   otherwise.
+
+A forced step thus keeps the pilot cost of its destination state, so a sync
+step carries the cost of pilot 0 however its step is forced.
 
 For example, with the default penalties (100, 200) a clean +1 slip with 4
 LSB of noise gives Δ = 260. Then d = 260, 4, 252, 508 and bm = 260, 104, 452,
@@ -314,8 +316,9 @@ After a reset or a BIST run the quadrant is unknown until the trellis has
 seen pilots. ``out_valid`` for step n is ``in_valid(n)`` and synced at step
 n, so the output starts with the sync step. Its quadrant comes from the
 traceback of the sync step's block, which has passed at least pilot 0: the
-sync step carries that pilot's cost even where it is the first valid step,
-and a run of invalid steps after it keeps the path metrics apart. The first
+sync step carries that pilot's cost even where it is the first valid step or
+is marked by ``in_corr``, and a run of invalid steps after it keeps the path
+metrics apart. The first
 resolved quadrant is loaded without a slip flag, feedback or count,
 whichever of the four offsets it is. A late ``in_sync`` only lengthens the
 time with ``out_valid`` low.
@@ -334,7 +337,8 @@ later as a slip the other way, and repeat on every round trip.
 
 There is no queue of reported slips. The CPR may ignore some slips and
 correct others, and a stray marker on a step without a CPR change forces k*
-= 0, which a clean step would take anyway. Note that a real slip at a marked
+= 0, which a clean step would take anyway, with the pilot cost of a pilot
+step kept. Note that a real slip at a marked
 step is taken as the CPR's change and goes unreported. A CPR that never
 corrects needs no marker, and the symbols at the FEC are the same either
 way.

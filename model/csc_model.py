@@ -315,8 +315,11 @@ class Slice:
         distances = [distance(delta, k) for k in range(4)]
 
         if corr:
+            # the kept step keeps the pilot cost of its destination state
             forced = distances.index(min(distances))
-            return tuple(tuple(0 if (s - p) % 4 == forced else METRIC_MAX for s in range(4))
+            cost = pilot if pilot is not None else (0, 0, 0, 0)
+            return tuple(tuple(min(METRIC_MAX, cost[s]) if (s - p) % 4 == forced else METRIC_MAX
+                               for s in range(4))
                          for p in range(4))
 
         penalty = (0, config.pen1, config.pen2, config.pen1)

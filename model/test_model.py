@@ -53,6 +53,12 @@ def test_marked_step_forces_nearest_quadrant():
     assert branch[2][2] == 1023
     assert sum(value == 0 for row in branch for value in row) == 4
 
+    # on a pilot step the kept step carries the destination state's pilot cost
+    slice_model.last_phase = [0, 0]
+    branch = slice_model._branch_metrics(0, 1, 1, 1024 - 250, (0, 254, 508, 254), Config())
+    assert [branch[p][(p + 3) % 4] for p in range(4)] == [254, 0, 254, 508]
+    assert sum(value == 1023 for row in branch for value in row) == 12
+
 
 def test_modulo_compare_across_wrap():
     assert modulo_less(4095, 5)

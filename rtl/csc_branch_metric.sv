@@ -3,7 +3,7 @@
 // into a distance d(k) for each quadrant step k and add the step penalty and, on pilot steps, the
 // pilot cost of the destination state, saturated at 1023. Invalid steps and the first valid step
 // after a restart allow only k = 0, and a step marked by in_corr allows only the nearest step k*.
-// Where the first valid step is the sync step, k = 0 keeps the cost of pilot 0.
+// The one step that a forced step allows keeps the pilot cost of its destination state.
 module csc_branch_metric (
   input  logic                 clk,
 
@@ -56,7 +56,6 @@ module csc_branch_metric (
   logic [1:0][1:0]           nearest;
 
   logic                      live_3;
-  logic                      stay_3;
   logic [1:0]                forced_3;
   logic [1:0][1:0]           keep_3;
   logic [1:0][3:0][9:0]      score_3;
@@ -122,12 +121,11 @@ module csc_branch_metric (
 
   always_ff @(posedge clk) begin
     live_3 <= live_2;
-    stay_3 <= stay_2;
     for (int pol = 0; pol < 2; pol++) begin
       forced_3[pol] <= stay_2 || corr_2[pol];
       keep_3[pol] <= stay_2 ? 2'd0 : nearest[pol];
       for (int k = 0; k < 4; k++)
-        score_3[pol][k] <= (k == 0 && stay_2) ? 10'd0 : saturate({1'b0, distance_2[pol][k]} + {1'b0, penalty[k]});
+        score_3[pol][k] <= saturate({1'b0, distance_2[pol][k]} + {1'b0, penalty[k]});
     end
   end
 
@@ -141,8 +139,8 @@ module csc_branch_metric (
         for (int k = 0; k < 4; k++) begin
           if (forced_3[pol] && 2'(k) != keep_3[pol])
             metric[pol][s][k] = METRIC_MAX;
-          else if (forced_3[pol] && !(k == 0 && stay_3 && pilot_hit))
-            metric[pol][s][k] = 10'd0;
+          else if (forced_3[pol])
+            metric[pol][s][k] = pilot_hit ? cost[pol][s] : 10'd0;
           else if (pilot_hit)
             metric[pol][s][k] = saturate({1'b0, score_3[pol][k]} + {1'b0, cost[pol][s]});
           else
