@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=slips,boundary,pilot_ties,echo,acquire",
       "+test=lag,lag_edge,gaps,extremes",
-      "+test=core_reset,fabric_reset,both_resets,gap_acquire,no_pilots",
+      "+test=core_reset,fabric_reset,both_resets,gap_acquire,no_pilots,corr_acquire",
       "+test=bist",
       "+test=bist_clear +sram_fault=3:5:17:1,1:2:40:1,0:7:28:1,0:7:45:1",
       "+test=bist_fault +sram_fault=6:10:0:0,n:1:2:8:0",

@@ -56,7 +56,7 @@ class Engine:
 
     def __init__(self, rng, config, offset=(0, 0), first_pilot=0, pilot_amplitude=96,
                  symbol_noise=4, phase_noise=3, wander=True, fill=1.0, gap_after_pilot=0.0,
-                 junk=False, first_gap=0, walk=(-1, 0, 0, 1)):
+                 junk=False, walk=(-1, 0, 0, 1), lead=None, gaps=None):
         self.rng = rng
         self.pilots = (pilot_table(config.seed_x), pilot_table(config.seed_y))
         self.reseed_at = None
@@ -68,17 +68,21 @@ class Engine:
         self.fill = fill
         self.gap_after_pilot = gap_after_pilot
         self.junk = junk
-        self.first_gap = first_gap
         self.walk = walk
+        self.gaps = gaps or {}
 
         self.index = 64 * first_pilot
         self.quadrant = list(offset)
         self.phase_base = [rng.randrange(1024), rng.randrange(1024)]
         self.valid_count = 0
         self.first_sync = ((127 - first_pilot) % 127) * 8
+        if lead is not None:
+            # the stream starts lead valid cycles before pilot 0 of a sequence
+            self.index = 64 * 127 - 8 * lead
+            self.first_sync = lead
         self.gap_left = 0
 
-        # scenario, keyed by valid cycle count
+        # scenario, keyed by valid cycle count (gaps too, as idle cycles after that valid cycle)
         self.slips = {}
         self.lags = {}
         self.strays = {}
@@ -196,8 +200,8 @@ class Engine:
         sync = int(count >= self.first_sync and (count - self.first_sync) % SYNC_SPACING == 0)
         if pilot_seen and self.gap_after_pilot and rng.random() < self.gap_after_pilot:
             self.gap_left = rng.randint(1, 3)
-        if count == 0 and self.first_gap:
-            self.gap_left = self.first_gap
+        if count in self.gaps:
+            self.gap_left = self.gaps[count]
         return EnginePort(1, sync, corr, tuple(words), phase)
 
     def observe(self, cycle, feedback):
@@ -478,15 +482,24 @@ def clean_problems(wrong, missing, slips, pulses, lags, counts):
     return problems
 
 
-def check_gap_acquire(case, history, counters):
-    first_wrong = later_wrong = missing = 0
+def acquisition_outputs(case, history):
+    """Wrong outputs of the sync cycles and of the others, missing outputs from the sync cycle on, and
+    valid outputs before it."""
+    sync_wrong = later_wrong = missing = early = 0
     for index in range(SLICES):
         for _, _, engine in case.segments[index]:
+            sync_cycle = engine.count_cycles[engine.first_sync]
             wrong = wrong_outputs(engine, history, index)
-            first = engine.count_cycles[0] in wrong
-            first_wrong += first
-            later_wrong += len(wrong) - first
-            missing += len(missing_outputs(engine, history, index))
+            sync_wrong += sync_cycle in wrong
+            later_wrong += len(wrong) - (sync_cycle in wrong)
+            missing += sum(cycle >= sync_cycle for cycle in missing_outputs(engine, history, index))
+            early += sum(cycle < sync_cycle and history[cycle + FEC_LATENCY][index].fec.valid
+                         for cycle in engine.sent)
+    return sync_wrong, later_wrong, missing, early
+
+
+def check_gap_acquire(case, history, counters):
+    first_wrong, later_wrong, missing, _ = acquisition_outputs(case, history)
     slips, pulses, lags = flag_totals(history)
     counts = counted(counters)
     acquisitions = sum(len(segments) for segments in case.segments)
@@ -494,6 +507,19 @@ def check_gap_acquire(case, history, counters):
                  f"{later_wrong} others, missing outputs {missing}, slip flags {slips}, feedback pulses "
                  f"{pulses}, lag flags {lags}, counted X/Y/lag {counts}",
            clean_problems(first_wrong + later_wrong, missing, slips, pulses, lags, counts))
+
+
+def check_corr_acquire(case, history, counters):
+    sync_wrong, later_wrong, missing, early = acquisition_outputs(case, history)
+    slips, pulses, lags = flag_totals(history)
+    counts = counted(counters)
+    acquisitions = sum(len(segments) for segments in case.segments)
+    problems = clean_problems(sync_wrong + later_wrong, missing, slips, pulses, lags, counts)
+    if early:
+        problems.append(f"{early} valid outputs before the sync")
+    expect(case, f"{acquisitions} acquisitions, wrong outputs {sync_wrong} of the marked sync cycles and "
+                 f"{later_wrong} others, missing outputs {missing}, outputs before the sync {early}, slip flags "
+                 f"{slips}, feedback pulses {pulses}, lag flags {lags}, counted X/Y/lag {counts}", problems)
 
 
 def rotations(word, tx):
@@ -940,11 +966,52 @@ def case_gap_acquire():
         for index in range(SLICES):
             sync_line = release + 6 + (9 * index + 29 * number) % 64
             offset = (1 + (index + number) % 3, 1 + (index // 3 + index + 2 * number) % 3)
-            case.engine(index, sync_line, sync_line + 451, offset=offset, first_gap=200)
+            case.engine(index, sync_line, sync_line + 451, offset=offset, gaps={0: 200})
             placements.append(f"{sync_line} {offset}")
     case.check = check_gap_acquire
     case.notes.append(f"rst_n low on lines {reset_at}..{rise - 1}; sync line and offset (X, Y) of engines 0..7 "
                       f"after each reset: {', '.join(placements)}")
+    return case
+
+
+def case_corr_acquire():
+    case = Case("corr_acquire", 119, 1800)
+    reset_at = 935
+    rise = reset_at + 20
+    case.reset_low |= set(range(reset_at, rise))
+    lead = 20
+    rng = case.rng
+
+    # The sync cycle carries in_corr on both polarizations with no change of the CPR's estimate, and
+    # 200 idle cycles follow it, so its block is traced before any later pilot reaches the trellis.
+    # Each sync step sits at its own place in a traceback block, and an idle cycle now and then
+    # comes between the valid cycles that lead up to it. The core reset clears the slip counters, so
+    # the counts read after the last line cover the second acquisition only.
+    places = ((0, 63, 1, 62, 31, 32, 16, 47), (7, 56, 24, 40, 3, 60, 12, 51))
+    offsets = [(x, y) for x in (1, 2, 3) for y in (1, 2, 3)]
+    placements = []
+    idle_cycles = 0
+    for number, (release, earliest) in enumerate(((RESET_LINES, RESET_LINES + 100), (rise, rise + 8))):
+        for index in range(SLICES):
+            gaps = {count: 1 for count in range(lead) if rng.random() < 0.065}
+            before = lead + len(gaps)
+            idle_cycles += len(gaps)
+            step_zero = release + 5 - index // 2
+            sync_step = places[number][index]
+            while step_zero + sync_step - before < earliest:
+                sync_step += 64
+            sync_line = step_zero + sync_step
+            gaps[lead] = 200
+            offset = offsets[(4 * index + 7 * number) % len(offsets)]
+            engine = case.engine(index, sync_line - before, sync_line + 451, offset=offset,
+                                 symbol_noise=0, phase_noise=0, walk=(-1, 1), lead=lead, gaps=gaps)
+            engine.strays[lead] = 3
+            placements.append(f"{sync_line} {sync_step} {offset}")
+    case.check = check_corr_acquire
+    case.notes.append(f"rst_n low on lines {reset_at}..{rise - 1}; sync line, sync step and offset (X, Y) of "
+                      f"engines 0..7 after each reset: {', '.join(placements)}")
+    case.notes.append(f"{lead} valid cycles before each sync with {idle_cycles} idle cycles among them, "
+                      "in_corr 3 on the sync cycle, then 200 idle cycles")
     return case
 
 
@@ -1042,6 +1109,7 @@ CASES = {
     "pilot_ties": case_pilot_ties,
     "lag_edge": case_lag_edge,
     "gap_acquire": case_gap_acquire,
+    "corr_acquire": case_corr_acquire,
     "no_pilots": case_no_pilots,
     "live_seed": case_live_seed,
     "live_window": case_live_window,
