@@ -51,7 +51,7 @@ floorplan-check: slice-place
 # The bench of this revision: the project's bench with release 1.1's change to it (its part of
 # eco/release-1.1.patch) and this revision's ID value
 BENCH_TB := build/bench/csc_top_tb.sv
-ID_VALUE := 4353_4303
+ID_VALUE := 4353_4304
 $(BENCH_TB): tb/csc_top_tb.sv eco/release-1.1.patch
 	rm -rf $(@D)
 	mkdir -p $(@D)/tb

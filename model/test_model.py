@@ -145,8 +145,8 @@ def test_wrong_expectation_fails(slip_outputs):
 # memory BIST
 
 def test_revision():
-    assert ID_VALUE == 0x4353_4303
-    assert CscTop().read(0x000) == 0x4353_4303
+    assert ID_VALUE == 0x4353_4304
+    assert CscTop().read(0x000) == 0x4353_4304
 
 
 def single_reports(count, first_address=0):

@@ -109,7 +109,7 @@ module csc_ahb_wait_tb;
       $display("ERROR: access to %h ended with ERROR", address);
       failures++;
     end
-    if (!write && ahb_hrdata !== 32'h4353_4303) begin
+    if (!write && ahb_hrdata !== 32'h4353_4304) begin
       $display("ERROR: ID read %h", ahb_hrdata);
       failures++;
     end

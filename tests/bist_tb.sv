@@ -27,7 +27,7 @@ module csc_bist_tb;
   localparam logic [11:0] ADDR_BIST_CTRL = 12'h020;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h024;
   localparam logic [11:0] ADDR_BIST_LOG = 12'h040;
-  localparam logic [31:0] ID_VALUE = 32'h4353_4303;
+  localparam logic [31:0] ID_VALUE = 32'h4353_4304;
 
   // design ports
   logic clk = 1'b0;

@@ -22,7 +22,7 @@ module csc_reset_x_tb;
   // ID, PENALTY, SEED, LAG, BIST_STATUS, BIST_LOG[0], SLIPS_X[0], SLIPS_Y[0], LAGS[0]
   localparam logic [11:0] READ_ADDRESSES [9] = '{12'h000, 12'h010, 12'h014, 12'h018, 12'h024, 12'h040, 12'h100,
                                                  12'h104, 12'h108};
-  localparam logic [31:0] ID_VALUE = 32'h4353_4303;
+  localparam logic [31:0] ID_VALUE = 32'h4353_4304;
 
   // design ports
   logic clk = 1'b0;
