@@ -464,7 +464,7 @@ read-only register are ignored with OKAY. Field bits not listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4353_4303
+     - 0x4353_4304
      - block identifier, [7:0] revision
    * - 0x010
      - ``PENALTY``
@@ -536,7 +536,7 @@ run is ignored and leaves the bit as it is, and a fabric reset does not
 change it.
 
 Bits [7:0] of ``ID`` are the revision, which steps with every change of the
-block (0x03 in this release).
+block (0x04 in this release).
 
 A transfer starts when ``ahb_hsel`` and ``ahb_hready`` are high with
 ``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY transfers get OKAY with no wait

@@ -417,7 +417,7 @@ unavailable the request is cleared, whatever ``hresetn`` does. A fabric
 reset alone holds a raised request until its acknowledge. The outcomes are
 tabled in the interface specification, section *Requests that meet*.
 
-Bits [7:0] of ``ID`` are the block's revision, 0x03 in this release. Each
+Bits [7:0] of ``ID`` are the block's revision, 0x04 in this release. Each
 revision bit comes from a tie cell of its own in the layout, which lets a
 metal change step the revision along with its fix.
 
@@ -652,7 +652,7 @@ Revision. ``ID[7:0]`` is the revision. Each of its bits comes from a tie
 cell of its own (``csc_revision``, instances ``u_regs.u_revision.u_bit0`` to
 ``u_bit7``), which synthesis and layout keep, so that a metal change steps
 the revision by moving a bit's load to a spare tie of the other value. The
-base layers of this release read revision 0x03.
+base layers of this release read revision 0x04.
 
 Metal changes. A change is written as a patch of the sources, applied to a
 copy, and made on the base's routed top database by the ECO stage, which only
