@@ -2,19 +2,19 @@ name,figure,value
 csc_slice,bench_bist_cycles,5153
 csc_slice,bench_latency_cycles,263
 csc_slice,bench_symbols_per_cycle,64
-csc_slice,cell_area_um2,3120.86
+csc_slice,cell_area_um2,3094.34
 csc_slice,core_area_um2,12272.8
 csc_slice,die_area_um2,12272.8
 csc_slice,excepted_endpoints,2536
 csc_slice,exceptions,8
-csc_slice,hold_slack_ns,0.011259
+csc_slice,hold_slack_ns,0.007454
 csc_slice,max_delays_ns,1.45
 csc_slice,period_ns,1
-csc_slice,power_mw,39.4418
-csc_slice,setup_slack_ns,0.035108
-csc_slice,synth_cells,16963
-csc_slice,timed_endpoints,28707
-csc_slice,wire_length_um,132655
+csc_slice,power_mw,39.3877
+csc_slice,setup_slack_ns,0.041802
+csc_slice,synth_cells,17085
+csc_slice,timed_endpoints,28692
+csc_slice,wire_length_um,133638
 csc_slice_1100mhz,bench_bist_cycles,5132
 csc_slice_1100mhz,bench_latency_cycles,263
 csc_slice_1100mhz,bench_symbols_per_cycle,64
@@ -34,19 +34,19 @@ csc_slice_1100mhz,wire_length_um,132191
 csc_top,bench_bist_cycles,5153
 csc_top,bench_latency_cycles,263
 csc_top,bench_symbols_per_cycle,64
-csc_top,cell_area_um2,9559.07
+csc_top,cell_area_um2,9465.25
 csc_top,core_area_um2,171883
 csc_top,die_area_um2,171998
 csc_top,excepted_endpoints,1916
 csc_top,exceptions,13
-csc_top,hold_slack_ns,0.015201
+csc_top,hold_slack_ns,0.01543
 csc_top,max_delays_ns,37
 csc_top,period_ns,1
-csc_top,power_mw,380.697
-csc_top,setup_slack_ns,0.029089
-csc_top,synth_cells,31867
-csc_top,timed_endpoints,97335
-csc_top,wire_length_um,2.43575e+06
+csc_top,power_mw,380.881
+csc_top,setup_slack_ns,0.026733
+csc_top,synth_cells,31778
+csc_top,timed_endpoints,97329
+csc_top,wire_length_um,2.42796e+06
 csc_top_1100mhz,bench_bist_cycles,5132
 csc_top_1100mhz,bench_latency_cycles,263
 csc_top_1100mhz,bench_symbols_per_cycle,64
