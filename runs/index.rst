@@ -1039,3 +1039,93 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - n/a
      - CI PASS in 996 s
      - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - case-gen-2
+     - top
+     - generator check of corr_acquire on the model before the mend
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 sync outputs wrong, 32 false slip flags and 32 feedback pulses; passes on the mended model
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - corr-before-1
+     - top
+     - bench check on the RTL before the mend, with corr_acquire
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64 mismatches and 16 counter errors in the reset run; other runs pass
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - bench-r14-1
+     - top
+     - bench check on the mended RTL, with corr_acquire
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 of 16 items pass
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - r14-route-1
+     - both
+     - GDS of both levels from the mended RTL
+     - slice +36.0, top +33.0 (flow)
+     - 0
+     - slice +7.7, top +16.6 (flow)
+     - n/a
+     - clean
+     - pins as release 1.3
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - slice-signoff-r14
+     - slice
+     - SIGNOFF PASS, 28 checks, --record
+     - +41.8
+     - 0
+     - +7.5
+     - n/a
+     - 36 of 133 windows
+     - 39.39 mW, IR 0.40%, 55.1% used
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - top-signoff-r14
+     - top
+     - SIGNOFF PASS, 29 checks, --record
+     - +26.7
+     - 0
+     - +15.4
+     - n/a
+     - 357 of 1,782 windows
+     - 380.88 mW, IR 1.54%, 63.0% used
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - flat-r14
+     - both
+     - flat timing on the sign-off extraction
+     - +29.8
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - ports 29.8 / 19.0 ps; port registers −10.4 to +7.3 ps (SS)
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - release-1.4
+     - both
+     - clean clone of a56ad99: make signoff and make handoff, empty HOME
+     - slice +41.8, top +26.7
+     - 0
+     - +7.5, +15.4
+     - n/a
+     - windows as above
+     - both SIGNOFF PASS in the release form, every own script passed, exit 0; layouts byte for byte as the working tree
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - ci11
+     - both
+     - clean clone of a56ad99, .ci/run with an empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - CI PASS in 952 s
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_
