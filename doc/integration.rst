@@ -11,12 +11,94 @@ FEC output registers. These notes give what a chip team needs to place, connect,
 The function and the register map are given in *Cycle-slip corrector: specification* and
 *Cycle-slip corrector: interface*.
 
-Every figure below names the run or report it comes from. Section *Release 1.3* gives the figures of the
-release that is handed off now, and what changed for the chip team against release 1.1. The other sections
-give release 1.0's figures, as history, where *Release 1.3* or *Release 1.1* gives a newer one. Release 1.0's
+Every figure below names the run or report it comes from. Section *Release 1.4* gives the figures of the
+release that is handed off now, and what changed for the chip team against release 1.3, which section
+*Release 1.3* compares with release 1.1. The other sections give release 1.0's figures, as history, where a
+release section gives a newer one. Release 1.0's
 were those of the layout that the flow of commit 91f0607 built in run top-route-10, judged by the whole
 sign-off runs slice-signoff-7 and top-signoff-7, by flat timing run routed_10 and by our gate-level runs on
 the same routed netlists (runs record *CPR input window*), and repeated from a clean clone by release-1.0.
+
+
+Release 1.4
+===========
+
+Release 1.4 is both levels laid out anew from release 1.3's RTL with one mend of the slice's branch metrics:
+a step forced by ``cpr_corr`` now keeps the pilot cost of its destination state, so a sync step that the CPR
+marks still carries pilot 0 (*Cycle-slip corrector: specification*, sections *Branch metrics* and
+*Acquisition*). ``ID`` reads 0x4353_4304. The runs record *Release 1.4* gives every run behind the figures
+here.
+
+What the chip team sees against release 1.3:
+
+- The outline, the layers, the supply grid, the bumps and every pin of both levels are unchanged. The pin
+  tables differ from release 1.3's only in the digest of the DEF they were read from.
+- ``ID`` reads 0x4353_4304 (revision 0x04).
+- A CPR may set ``cpr_corr`` on its sync cycle, before or after a gap in ``cpr_valid``, and acquisition then
+  resolves its offset without a slip flag, feedback or count.
+- The views, netlists and parasitics are new, and the spare cells stand in new places
+  (``doc/spares_csc_slice.csv``, ``doc/spares_csc_top.csv``). The scan chains are as long as before within a
+  few flops.
+- The release carries no metal change. Its spare cells and revision ties are held for one.
+
+Figures of release 1.4 (sign-off runs slice-signoff-r14 and top-signoff-r14, our own checks on them;
+repeated from a clean clone by release-1.4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3 (release-1.3)
+     - release 1.4
+   * - slice setup / hold in sign-off, every mode
+     - +35.1 / +11.3 ps
+     - +41.8 / +7.5 ps
+   * - top setup / hold in sign-off, every mode (slices by their views)
+     - +29.1 / +15.2 ps
+     - +26.7 / +15.4 ps
+   * - every ``cpr_`` and ``fec_`` port path, sign-off timer (``port-slack``)
+     - setup 29.1 ps at SS, hold 16.8 ps at FF
+     - setup 26.7 ps, hold 19.5 ps
+   * - the same in flat timing
+     - setup 33.1 ps, hold 13.8 ps
+     - setup 29.8 ps, hold 19.0 ps
+   * - every path in flat timing
+     - +33.1 / +11.3 ps
+     - +29.8 / +10.0 ps
+   * - strips' port registers against the block's mean ``clk`` arrival, flat
+     - SS −11.6 to +10.1 ps, FF −4.4 to +11.4 ps
+     - SS −10.4 to +7.3 ps, FF −4.9 to +7.8 ps
+   * - mean ``clk`` arrival at the top's registers, SS / FF
+     - 508.4 / 329.0 ps
+     - 492.7 / 317.2 ps
+   * - slice clock latency and skew at SS
+     - 176.6 ps and 14.5 ps
+     - 180.1 ps and 15.3 ps
+   * - worst SRAM pin path against the clock at SS, into / out of the macros
+     - 301.0 / 672.5 ps in func and bist
+     - 339.6 / 673.3 ps in func and bist
+   * - collar select to the macro pins, SS, func and bist
+     - 321.7 ps (271.7 ps with the 50 ps reserve counted out)
+     - 353.5 ps (303.5 ps)
+   * - power on the workload at TT, top / each slice
+     - 380.70 / 39.44 mW
+     - 380.88 / 39.39 mW
+   * - static IR drop, slice / top
+     - 0.44% / 1.51%
+     - 0.40% / 1.54%
+   * - placed cells, slice / top
+     - 20,394 / 74,890
+     - 20,037 / 73,458
+   * - utilization, slice / top (sign-off)
+     - 55.3% / 63.0%
+     - 55.1% / 63.0%
+   * - SLVT share, slice / top
+     - 1.5% / 6.2%
+     - 2.1% / 6.7%
+   * - spare cells, slice / top
+     - 286 / 990
+     - 253 / 968
 
 
 Release 1.3
@@ -966,12 +1048,12 @@ These figures are estimates or rest on checks that were not made in full:
   reference register than the sign-off command; the sign-off figures were 23.9 / 13.9 ps. ``port-slack`` now
   runs in OpenROAD and agrees with sign-off (runs record *Release 1.1*).
 
-The open items of release 1.3 are these (*Skalica-CSC*, section *What is open*):
+The open items of release 1.4 are these (*Skalica-CSC*, section *What is open*):
 
 - One mutant of the top's draw survives that no test can see at the specified clocks, mutant 18 on the
   armed synchronizer's first stage (runs record *Mutants*), and one of the slice's draw, mutant 23 on the
   traceback's ``start_known``, which no two-state output can show and our four-state reset check catches
-  (runs record *Release 1.3*).
+  (runs record *Release 1.3*). Release 1.4's draws left the same two (runs record *Release 1.4*).
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
   corner. The collar paths inside the slices are timed in func and bist by the slice's own sign-off, and
   flat timing met every mode.
@@ -981,7 +1063,8 @@ The open items of release 1.3 are these (*Skalica-CSC*, section *What is open*):
   133; the rest has not been run on this layout.
 - Release 1.1 is not signed off: the sign-off command's goal ``cells_added`` read 1 on its ECO'd top where
   no cell was added, which stays open in ``signoff/pending`` as a fault of the command (tried again as
-  eco-retry-2 with the same result). Release 1.3 has no metal change, so that goal does not apply to it.
+  eco-retry-2 with the same result). Releases 1.3 and 1.4 have no metal change, so that goal does not apply
+  to them.
 
 Pin tables
 ==========
