@@ -1063,7 +1063,7 @@ The open items of release 1.4 are these (*Skalica-CSC*, section *What is open*):
   133; the rest has not been run on this layout.
 - Release 1.1 is not signed off: the sign-off command's goal ``cells_added`` read 1 on its ECO'd top where
   no cell was added, which stays open in ``signoff/pending`` as a fault of the command (tried again as
-  eco-retry-2 with the same result). Releases 1.3 and 1.4 have no metal change, so that goal does not apply
+  eco-retry-2 and eco-retry-3 with the same result). Releases 1.3 and 1.4 have no metal change, so that goal does not apply
   to them.
 
 Pin tables

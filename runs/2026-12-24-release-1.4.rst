@@ -80,6 +80,18 @@ Our own checks on those runs:
 - spare tables: slice 23 groups, 253 cells (1.26% of 20,047), every register within 21.1 um of a group;
   top 88 groups, 968 cells (1.32% of 73,466), within 57.9 um.
 
+Release 1.1's open row
+----------------------
+
+eco-retry-3 built release 1.1 again from commit 0289e40 (``make slice-final top-final eco-final``) and ran
+the sign-off command's ``frozen`` and ``goals`` on the ECO configuration::
+
+    PASS  frozen       6 of 6 items passed, 166 s
+    fail cells_added: 1 (at most 0) [open: tool: ...]
+
+The row stays in ``signoff/pending`` for release 1.1, which release 1.4 does not concern, since it has no
+metal change. (``goals`` also names three figures that only a whole run measures.)
+
 The release run
 ---------------
 

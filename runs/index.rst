@@ -1129,3 +1129,13 @@ sign-off command's figures over every mode and corner with extracted parasitics.
      - n/a
      - CI PASS in 952 s
      - `Release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - eco-retry-3
+     - top
+     - release 1.1 built again from 0289e40, frozen and goals of the ECO configuration
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cells_added 1 (tool row open), frozen 6 of 6
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_

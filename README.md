@@ -97,7 +97,7 @@ from here on. Changes since the freeze:
   sign-off command's mutant runs do not include that check. Release 1.4's draws left the same two.
 - Release 1.1 (commit 0289e40) is not signed off: its metal change's configuration failed the goal
   `cells_added` (1, at most 0) where no cell was added, a fault of the command that stays in
-  `signoff/pending` (tried again as eco-retry-2, same result), with `eco-cells` standing in. Releases 1.3
+  `signoff/pending` (tried again as eco-retry-2 and eco-retry-3, same result), with `eco-cells` standing in. Releases 1.3
   and 1.4 have no metal change.
 - The top's bist mode is timed with the slice's func-mode views, since a hardened block has one view a
   corner; the collar paths inside the slices are covered by the slice's own func and bist timing and by flat
